@@ -278,15 +278,23 @@ module gsu_slice_accum
 
   assign drained = !stage_valid && !update_valid && !buffer_valid[0];
 
+  // assertions wait for a first reset, since inside the top the slice reset is a register that
+  // holds any value until the top's own reset reaches it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
   // pipeline invariants
-  buffer_never_overflows: assert property (@(posedge clk) disable iff (!rst_n) !(keep == 2'b11 && update_move));
-  buffer_in_order: assert property (@(posedge clk) disable iff (!rst_n) !buffer_valid[1] || buffer_valid[0]);
-  buffer_keys_differ: assert property (@(posedge clk) disable iff (!rst_n) !buffer_valid[1] || buffer_key[0] != buffer_key[1]);
-  update_not_buffered_0: assert property (@(posedge clk) disable iff (!rst_n) !(update_valid && buffer_valid[0]) || update_key != buffer_key[0]);
-  update_not_buffered_1: assert property (@(posedge clk) disable iff (!rst_n) !(update_valid && buffer_valid[1]) || update_key != buffer_key[1]);
-  stage_not_buffered_0: assert property (@(posedge clk) disable iff (!rst_n) !(stage_valid && buffer_valid[0]) || stage_key != buffer_key[0]);
-  stage_not_buffered_1: assert property (@(posedge clk) disable iff (!rst_n) !(stage_valid && buffer_valid[1]) || stage_key != buffer_key[1]);
-  slot_match_unique: assert property (@(posedge clk) disable iff (!rst_n) $onehot0(match_slot));
-  slots_distinct: assert property (@(posedge clk) disable iff (!rst_n) (slot_oldest | slot_newest | slot_spare) == 3'b111);
+  buffer_never_overflows: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(keep == 2'b11 && update_move));
+  buffer_in_order: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !buffer_valid[1] || buffer_valid[0]);
+  buffer_keys_differ: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !buffer_valid[1] || buffer_key[0] != buffer_key[1]);
+  update_not_buffered_0: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(update_valid && buffer_valid[0]) || update_key != buffer_key[0]);
+  update_not_buffered_1: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(update_valid && buffer_valid[1]) || update_key != buffer_key[1]);
+  stage_not_buffered_0: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(stage_valid && buffer_valid[0]) || stage_key != buffer_key[0]);
+  stage_not_buffered_1: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(stage_valid && buffer_valid[1]) || stage_key != buffer_key[1]);
+  slot_match_unique: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) $onehot0(match_slot));
+  slots_distinct: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (slot_oldest | slot_newest | slot_spare) == 3'b111);
 
 endmodule

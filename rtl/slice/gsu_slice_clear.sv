@@ -20,6 +20,14 @@ module gsu_slice_clear (
     else
       clearing <= clear_start || (clearing && address != 8'd255);
 
-  start_at_zero: assert property (@(posedge clk) disable iff (!rst_n) !clear_start || (!clearing && address == '0));
+  // assertions wait for a first reset, since inside the top the slice reset is a register that
+  // holds any value until the top's own reset reaches it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
+  start_at_zero: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !clear_start || (!clearing && address == '0));
 
 endmodule

@@ -65,6 +65,14 @@ module gsu_slice_cmd_fifo (
   assign head_op = slot[0][55:54];
   assign head_data = slot[0][53:0];
 
-  head_present: assert property (@(posedge clk) disable iff (!rst_n) !pop || head_valid);
+  // assertions wait for a first reset, since inside the top the slice reset is a register that
+  // holds any value until the top's own reset reaches it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
+  head_present: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !pop || head_valid);
 
 endmodule

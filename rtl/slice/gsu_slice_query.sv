@@ -204,6 +204,14 @@ module gsu_slice_query
     if (!rst_n || valid[LAST])
       rsp_data <= rst_n ? {flags[LAST], interpolated} : '0;
 
-  issue_drained: assert property (@(posedge clk) disable iff (!rst_n) !issue || drained);
+  // assertions wait for a first reset, since inside the top the slice reset is a register that
+  // holds any value until the top's own reset reaches it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
+  issue_drained: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !issue || drained);
 
 endmodule
