@@ -50,6 +50,7 @@ if {$corner eq "slow"} {
   # out, and would close the band to the top as well, so it is removed first. The band then shows
   # the slice's M6 straps alone. The writer's default bloat joins the last strap pair to the
   # obstruction above the band and closes 15 of the band's free tracks, so shapes are written as drawn.
+  # flow/scripts/abstract_pins.py then joins each pin's own wire to the pin and cuts the supply pins.
   set die [$block getDieArea]
   set x0 [$die xMin]
   set y0 [$die yMin]
@@ -71,5 +72,5 @@ if {$corner eq "slow"} {
   }
   odb::dbObstruction_create $block [$tech findLayer M6] [expr {$x0 + $edge}] $band \
     [expr {$x1 - $edge}] [expr {$y1 - $edge}]
-  write_abstract_lef -bloat_factor 0 $views/gsu_slice.lef
+  write_abstract_lef -bloat_factor 0 $views/gsu_slice_drawn.lef
 }
