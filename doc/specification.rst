@@ -794,7 +794,7 @@ the slice's supply pins plus the drop in the slice.
    * - M7
      - none
      - straps across the whole block, supply pins
-     - 0.544, 4.856, 10.8
+     - 0.544, 2.144, 5.376
 
 Pitches are given for each net, and the ``VSS`` strap lies at the spacing
 shown from the ``VDD`` strap. The slice's M6 straps continue through the
@@ -803,9 +803,20 @@ the slice's 1.0% (the design review, Findings, row 5). The top blocks M6 over
 the slices while its grid is built, so that no top strap closes a reserved
 band, and its M7 straps reach the slices' M6 pins through V6. The slice's drop
 is analysed with sources at the vias where the top's M7 straps cross its M6
-pins (256 for ``VDD`` and 272 for ``VSS``). The top's drop is analysed with
+pins (512 for ``VDD`` and 528 for ``VSS``). The top's drop is analysed with
 sources where its M7 straps cross the chip's M8 straps, at the pitch given in
 the integration notes (Power).
+
+At the top the analysis draws each slice's current from the middle of every
+supply pin shape of its abstract. Written as one shape a strap, the slice's
+43 mW entered each M6 strap at the slice's centre line, and the M7 straps
+nearest it carried most of the current (6.6% of drop in an estimate with the
+slices alone). The abstract therefore gives each M6 supply strap as pieces of
+one M5 pitch (5.4 um), so that the current enters along the strap as it does
+from the slice's own M5 straps. M7, the highest layer that the top may use,
+allows straps of 0.544 um at most, so the top's grid gains by pitch. One strap
+of each net every 5.376 um leaves about 80% of M7 to signals, which used 0.1%
+of it in the first routed top.
 
 Hold-buffer allowance
 ---------------------
