@@ -15,7 +15,7 @@ report_corners 5_1_grt_initial
 # A second round mends the hold misses that legalization and the rerouted nets of the first bring.
 foreach round {1 2} {
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin $::env(SLICE_SLEW_MARGIN)
   repair_timing -setup -setup_margin $::env(SLICE_SETUP_MARGIN) -verbose
   repair_timing -hold -hold_margin $::env(SLICE_ROUTE_HOLD_MARGIN) -verbose
   detailed_placement
