@@ -152,6 +152,26 @@ are estimates. Hold is at FF where marked.
      - 405,412 markers in the first pass
      - 30,553 and 35 hold buffers
      - not read
+   * - slice-route-4
+     - f684f68
+     - GDS, sign-off FAIL
+     - +70.8 (extracted)
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0 router markers, drc pass
+     - not read
+     - 2,201
+   * - slice-route-5
+     - 9c8806a
+     - GDS, sign-off PASS
+     - +72.9 (extracted)
+     - 0
+     - +10.5 (FF)
+     - 0
+     - 0 router markers, drc pass
+     - 15,498
+     - 2,200
 
 Cells exclude taps and endcaps (2,172 in the slice, 4,499 in the top) and,
 for the top, the four slices and the SRAMs.

@@ -309,3 +309,64 @@ writer's default bloat joined the last strap pair, 1.0 um below the band's
 edge, to the obstruction above the band, so the project's targets check read
 448 free tracks against the 459 needed. The abstract is now written with its
 shapes as drawn (commit a78dfcc), and the same check reads 463.
+
+Assertions gated on a first reset, slew margin
+----------------------------------------------
+
+The slice's assertions now wait for a first reset (commit f05bcdf), because
+the top's gate-level runs start the slice reset register at any value. The
+change adds no cell, but synthesis mapped the RTL afresh: 13,125 cells against
+13,105. The abstract writer's output is now mended by
+``flow/scripts/abstract_pins.py``, which joins 154 pin wires to their pins and
+writes each M6 supply strap as 32 pieces.
+
+Run slice-route-4 (the slice files of commit f684f68) rebuilt the slice from
+synthesis. Its whole sign-off run failed one check::
+
+    FAIL  electrical   16 of 19 items passed, 83 s
+            fail slew/func/SS: 6 pins over; worst place525/A 0.3265 ns (at most 0.32), u_bank0/_0766_/A 0.3264 ns (at most 0.32)
+
+The six pins are the driver and the five loads of ``write_entry[98]``, an
+INVx1 whose loads lie in both banks. Global route showed no slew miss, so the
+repair there now keeps 10% of the limit (``SLICE_SLEW_MARGIN``), and run
+slice-route-5 (commit 9c8806a) routed again from the clock tree database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - slice-route-3
+     - slice-route-4
+     - slice-route-5
+   * - synthesized cells
+     - 13,105
+     - 13,125
+     - 13,125
+   * - setup slack, sign-off, SS (ps)
+     - +57.4
+     - +70.8
+     - +72.9
+   * - hold slack, sign-off, FF (ps)
+     - +8.5
+     - +8.6
+     - +10.5
+   * - worst slew, SS (ps)
+     - under 320
+     - 326.5
+     - 275.7
+   * - static drop
+     - 0.61%
+     - not read
+     - 0.60%
+   * - port skew, clock skew, latency (ps)
+     - 17.7, 29, 192
+     - not read
+     - 10.2, 27, 189
+   * - sign-off
+     - PASS, 27 checks
+     - FAIL (electrical)
+     - PASS, 27 checks
+
+The drop of slice-route-5 is taken at the 512 ``VDD`` and 528 ``VSS`` vias of
+the top's denser M7 grid (see ``top-route.rst``). SLVT share is 25.5% at
+detailed route.
