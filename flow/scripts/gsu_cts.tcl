@@ -145,33 +145,6 @@ repair_clock_inverters
 clock_tree_synthesis -buf_list $::env(TOP_CTS_BUFFERS) -root_buf $::env(TOP_CTS_ROOT) \
   -sink_clustering_enable -repair_clock_nets
 
-# register leaves
-proc leaf_buffers {root} {
-  set found {}
-  set pending [list $root]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set registers 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      set output [$inst findITerm Y]
-      if {[regexp {^BUF} $master] && $output ne "NULL" && [$output getNet] ne "NULL"} {
-        lappend pending [$output getNet]
-      } elseif {[regexp {^(SDF|DFF)} $master]} {
-        incr registers
-      }
-    }
-    if {$registers} {
-      set driver [$net getFirstOutput]
-      if {$driver ne "NULL"} { lappend found [$driver getInst] }
-    }
-  }
-  return $found
-}
-
 # branches off the tree
 # A branch gives each group of clock pins one buffer at the group's centre, fed by a buffer beside
 # the tap's driver. The wire to the groups then hangs on the branch, because on the tap it would
@@ -271,6 +244,7 @@ proc choose_branch {name groups taps targets} {
   puts [format "%s clock kept from %s by %s, worst error %.1f ps" $name [$tap getName] $master $best]
 }
 
+# register leaves
 proc register_leaves {root} {
   set found {}
   set pending [list $root]
@@ -371,6 +345,7 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 source flow/scripts/gsu_scan_restitch.tcl
+source flow/scripts/gsu_port_skew.tcl
 report_top_corners 4_1_tree
 
 # timing repair
