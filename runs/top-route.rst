@@ -118,3 +118,104 @@ reset reaches it, so a slice starts from random state with its reset
 released. The assertions need to wait for a first reset. The grid carries
 each slice's current through the top's M7 straps alone, which drop 47.9 mV at
 the worst point.
+
+Run top-route-4: mended abstract and denser grid
+------------------------------------------------
+
+Run top-route-4 rebuilt the top from its floorplan on the views of
+slice-route-5 (commits up to d4657c3, with the drop sources of ee7cb03). The
+abstract now joins each pin's own wire to its pin and cuts the supply pins
+into pieces of one M5 pitch, and the top's M7 straps stand one a net every
+5.376 um in place of 10.8 um. Detailed routing was allowed 20 passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 4_cts
+     - 5_1_grt
+     - 6_final (extracted, flow)
+   * - setup WNS SS (ps)
+     - +0.9
+     - +13.2
+     - +43.2
+   * - hold WNS FF (ps)
+     - +2.1
+     - +1.6
+     - -6.7
+   * - hold buffers
+     - 1,657
+     - 2,543
+     - 2,543
+
+Global routing left no overflow (M2 25%, M7 0.2%). Detailed routing went from
+10,140 markers after its first pass to 1,282, 757, 17 and none after the
+fifth, so the end-of-line markers at the slice pins are gone.
+
+The whole ``signoff run signoff/gsu.toml`` gave 26 checks passed, with slack
+and clocks open, and routing and ir failed only because their pending rows
+had nothing left to fail on:
+
+.. code-block:: text
+
+   FAIL  routing      6 of 7 items passed, 388 s
+   fail pending/*: nothing fails under the pending row gsu:routing: remove the row
+   FAIL  ir           2 of 3 items passed, 488 s
+   ir drop/VDD 1.4537 % (at most 2), 10.2 mV at delaybuf_85_clk (103.086, 114.75)
+   ir drop/VSS 1.9093 % (at most 2), 13.4 mV at delaybuf_77_clk (73.548, 105.84)
+   OPEN  slack        51 of 54 items passed, 282 s
+   fail hold/func/FF: -0.006689 ns (at least 0), u_pass_ctrl/frame_width[2]$_SDFFCE_PN0P_/QN to u_gather/g_response[2].u_response_fifo/storage[113]$_DFFE_PP_/SI; 1 of 15859 endpoints miss
+   OPEN  clocks       15 of 24 items passed, 430 s
+   fail port_skew/func/FF/clk: 0.055422 ns (at most 0.05), u_frontend/occ_done$_DFFE_PP_/CLK at 0.3787, mean 0.3233; 11 of 403 port registers over
+   fail slew/func/TT: 65.411 ps (at most 60), u_pass_ctrl/frame_width[2]$_SDFFCE_PN0P_/CLK; 11 of 7587 pins over
+   PASS  gatesim      20 of 20 items passed, 300 s
+   PASS  drc          3 of 3 items passed, 1429 s
+   PASS  levels       1 of 1 items passed, 0 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - top-route-3
+     - top-route-4
+   * - router markers
+     - 74
+     - 0
+   * - static drop VDD, VSS
+     - 6.84%, 6.79%
+     - 1.45%, 1.91%
+   * - setup SS (ps)
+     - +44.9
+     - +31.7
+   * - hold FF (ps)
+     - -11.5 on 77 endpoints
+     - -6.7 on 1 endpoint
+   * - port skew (ps)
+     - 57.7
+     - 55.4
+   * - clock-pin slew TT (ps)
+     - 58.1
+     - 65.4 on 11 pins
+   * - cells placed, power
+     - 30,553, 206 mW
+     - 30,719, 206 mW
+
+The worst drop now lies at the SRAM row, where the chip's M8 straps of each
+net are furthest, and no longer at the slices. The eleven slow clock pins
+are one gated leaf of 18 registers in ``u_pass_ctrl`` (``clknet_2_1__leaf_u_pass_ctrl/_0689_``,
+a BUFx12 spanning 37 by 9 um). Its cause was not read. The next runs add the
+port-register moves after the tree (``flow/scripts/gsu_port_skew.tcl``).
+
+Run top-route-5 (commit ee7cb03) also raised the hold margin at global route
+from 15 to 22 ps. Its tree put every port register within 21.1 ps (slow) and
+24.7 ps (fast) of the mean on the placement estimate, where the same tree
+without the moves had 47.1 ps at fast on ``u_frontend/occ_done``. Hold repair
+at global route then stopped short of the new margin:
+
+.. code-block:: text
+
+        5280 |       0 |    5207 |            0 |    +0.5% |   4.160 |   0.000 | u_frontend/u_reconstruct/origin_v[9]$_DFFE_PP_/SI
+
+It had inserted 5,207 buffers in 25 minutes, against 545 at 15 ps, and the run
+was stopped there. The margin is back at 15 ps, and run top-route-6 builds
+the tree with the moves again.
