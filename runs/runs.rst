@@ -172,6 +172,36 @@ are estimates. Hold is at FF where marked.
      - 0 router markers, drc pass
      - 15,498
      - 2,200
+   * - top-route-4
+     - d4657c3
+     - GDS, sign-off OPEN
+     - +31.7 (extracted)
+     - 0
+     - -6.7 (FF)
+     - 0
+     - 0 router markers, drc pass
+     - 30,719
+     - 5,226
+   * - top-route-5
+     - ee7cb03
+     - global route, stopped in hold repair
+     - not read
+     - not read
+     - +4.2 (FF, repair estimate)
+     - not read
+     - not routed
+     - not read (5,207 hold buffers at the stop)
+     - not read
+   * - top-route-6
+     - fc27972
+     - global route, stopped at its floor
+     - -3.3
+     - -3.3
+     - -6.5 (FF)
+     - 0
+     - not routed
+     - not read
+     - not read
 
 Cells exclude taps and endcaps (2,172 in the slice, 4,499 in the top) and,
 for the top, the four slices and the SRAMs.

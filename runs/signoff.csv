@@ -3,20 +3,20 @@ gsu,bench_accumulate_rate,0.9981
 gsu,bench_cycles,67893
 gsu,bench_dividers,6
 gsu,bench_smoothing_rate,1
-gsu,cell_area_um2,5215.47
+gsu,cell_area_um2,5226.46
 gsu,core_area_um2,82251.3
 gsu,die_area_um2,82902.4
 gsu,excepted_endpoints,3803
 gsu,exceptions,24
-gsu,hold_slack_ns,-0.01151
+gsu,hold_slack_ns,-0.006689
 gsu,max_delays_ns,6
 gsu,period_ns,1
-gsu,power_mw,206.006
-gsu,setup_slack_ns,0.044921
+gsu,power_mw,205.877
+gsu,setup_slack_ns,0.031739
 gsu,smoothing_rate_per_divider_share,1
 gsu,synth_cells,25075
 gsu,timed_endpoints,47895
-gsu,wire_length_um,241762
+gsu,wire_length_um,241054
 gsu_slice,bench_cycles,4398
 gsu_slice,cell_area_um2,2200.33
 gsu_slice,core_area_um2,15159.1
