@@ -145,6 +145,44 @@ repair_clock_inverters
 clock_tree_synthesis -buf_list $::env(TOP_CTS_BUFFERS) -root_buf $::env(TOP_CTS_ROOT) \
   -sink_clustering_enable -repair_clock_nets
 
+# leaf buffers at their registers
+# The router takes a net that reaches register clock pins on the signal layers. A leaf buffer that
+# stands far from its registers then drives them through one long wire on M2 and M3, which gave
+# 65 ps of slew at TT on 11 pins 26 to 36 um from their buffer (run top-route-4). Such a buffer is
+# moved to the centre of its registers, so that the long wire is on the net above, which is routed
+# on the clock layers.
+set moved_leaves 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set buffer [$driver getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} continue
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      set count 0
+      break
+    }
+    lassign [$iterm getAvgXY] -> pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+    incr count
+  }
+  if {!$count} continue
+  set x [expr {$x / $count}]
+  set y [expr {$y / $count}]
+  lassign [$driver getAvgXY] -> driver_x driver_y
+  if {abs($x - $driver_x) + abs($y - $driver_y) <= $::env(TOP_LEAF_OFFSET) * $dbu} continue
+  lassign [$buffer getLocation] buffer_x buffer_y
+  $buffer setLocation [expr {$buffer_x + $x - $driver_x}] [expr {$buffer_y + $y - $driver_y}]
+  incr moved_leaves
+}
+puts "leaf buffers moved to their registers: $moved_leaves"
+
 # branches off the tree
 # A branch gives each group of clock pins one buffer at the group's centre, fed by a buffer beside
 # the tap's driver. The wire to the groups then hangs on the branch, because on the tap it would

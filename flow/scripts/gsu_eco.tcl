@@ -19,6 +19,20 @@ foreach corner $corners {
 }
 report_top_corners 5_3_eco_before
 
+# A routed block that meets hold at every corner is passed on as it is.
+set worst_hold 1e9
+foreach corner $corners {
+  set slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]
+  set worst_hold [expr {min($worst_hold, $slack)}]
+}
+if {$worst_hold >= 0} {
+  puts [format "eco: hold %.1f ps on the routed wires, nothing to repair" $worst_hold]
+  file copy -force $build/reports/5_2_route_drc.rpt $build/reports/5_3_eco_drc.rpt
+  file copy -force $build/route/5_3_before.spef $build/route/5_3_eco.spef
+  write_db $build/route/5_3_eco.odb
+  exit
+}
+
 # hold repair
 global_route -start_incremental
 remove_fillers

@@ -1,7 +1,7 @@
 source flow/scripts/gsu_corners.tcl
 source flow/scripts/gsu_report.tcl
 set ::clock_tree_built 1
-load_corners $build/route/5_2_route.odb
+load_corners $build/route/5_3_eco.odb
 
 write_db $build/final/6_final.odb
 write_def $build/final/6_final.def

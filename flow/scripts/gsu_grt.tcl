@@ -23,6 +23,32 @@ estimate_parasitics -global_routing
 report_top_stage 5_1_grt
 report_top_corners 5_1_grt
 
+# more hold rounds
+# Legalizing the hold buffers and rerouting their nets took up to 21 ps of the margin back on scan
+# paths between moved skid registers (-6.5 ps at FF in run top-route-6), so the repair is repeated
+# on the new wires while a corner still misses hold.
+proc worst_hold {} {
+  global corners
+  set worst 1e9
+  foreach corner $corners {
+    set worst [expr {min($worst, [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]])}]
+  }
+  return $worst
+}
+
+for {set round 2} {$round <= $::env(TOP_ROUTE_HOLD_ROUNDS) && [worst_hold] < 0} {incr round} {
+  puts [format "hold round %d from %.1f ps" $round [worst_hold]]
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $::env(TOP_ROUTE_HOLD_MARGIN) -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT) \
+    -verbose
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt
+  estimate_parasitics -global_routing
+  report_top_stage 5_1_grt
+  report_top_corners 5_1_grt
+}
+
 # Detailed routing starts only with setup and hold within their floors at both corners.
 foreach corner $corners {
   set scene [sta::find_scene $corner]
