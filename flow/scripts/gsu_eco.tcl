@@ -19,28 +19,24 @@ foreach corner $corners {
 }
 report_top_corners 5_3_eco_before
 
-# A routed block that meets hold at every corner is passed on as it is.
+# slew and hold repair
+# Slew is repaired with a margin, because the reroute below moves it again (SE pins of u_regs at
+# 323 ps against 320 ps at SS in run top-route-7). Hold is repaired only where it misses.
 set worst_hold 1e9
 foreach corner $corners {
   set slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]
   set worst_hold [expr {min($worst_hold, $slack)}]
 }
-if {$worst_hold >= 0} {
-  puts [format "eco: hold %.1f ps on the routed wires, nothing to repair" $worst_hold]
-  file copy -force $build/reports/5_2_route_drc.rpt $build/reports/5_3_eco_drc.rpt
-  file copy -force $build/route/5_3_before.spef $build/route/5_3_eco.spef
-  write_db $build/route/5_3_eco.odb
-  exit
-}
-
-# hold repair
 global_route -start_incremental
 remove_fillers
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
-repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -max_buffer_percent 5 -verbose
+repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN)
+if {$worst_hold < 0} {
+  repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -max_buffer_percent 5 -verbose
+}
 
 # new cells are placed in the gaps, and every other cell stays where it is
 set changed {}
@@ -62,6 +58,15 @@ foreach inst $locked {
 }
 check_placement -verbose
 puts "eco: [llength $changed] cells added or resized"
+
+# A routed block that needs neither repair is passed on as it is.
+if {![llength $changed]} {
+  puts [format "eco: hold %.1f ps and slew within margin on the routed wires, nothing to repair" $worst_hold]
+  file copy -force $build/reports/5_2_route_drc.rpt $build/reports/5_3_eco_drc.rpt
+  file copy -force $build/route/5_3_before.spef $build/route/5_3_eco.spef
+  file copy -force $build/route/5_2_route.odb $build/route/5_3_eco.odb
+  exit
+}
 
 # rerouting
 set touched {}
