@@ -540,6 +540,8 @@ package gsu_tb_bench;
       apb_expect(ADDR_THRESHOLD, THRESHOLD_RESET, '1, " (first access after the APB reset)");
     endtask
 
+    // At power-up rst_n may rise only once presetn has been low for 4 pclk cycles, since the
+    // request level keeps its power-up value until the APB reset has passed its synchronizer.
     task power_up();
       fork
         begin
@@ -547,7 +549,7 @@ package gsu_tb_bench;
           presetn = 1;
         end
         begin
-          #(8 * clk_period + 0.4 * clk_period + 2.0);
+          #(4 * 10.0 + pclk_phase + 3.3 + 8 * clk_period + 0.4 * clk_period);
           rst_n = 1;
         end
       join
