@@ -202,6 +202,26 @@ are estimates. Hold is at FF where marked.
      - not routed
      - not read
      - not read
+   * - top-route-7
+     - 4d0be91
+     - routed and ECO to GDS, whole sign-off
+     - +14.4
+     - 0
+     - +3.6 (FF)
+     - 0
+     - 0 markers, deck pass
+     - 31,211
+     - 5,263
+   * - top-route-8
+     - 8b2e976
+     - ECO of top-route-7 rerun, whole sign-off PASS
+     - +12.1
+     - 0
+     - +3.6 (FF)
+     - 0
+     - 0 markers, deck pass
+     - 31,213
+     - 5,263
 
 Cells exclude taps and endcaps (2,172 in the slice, 4,499 in the top) and,
 for the top, the four slices and the SRAMs.

@@ -1,22 +1,22 @@
 name,figure,value
 gsu,bench_accumulate_rate,0.9981
-gsu,bench_cycles,67893
+gsu,bench_cycles,67923
 gsu,bench_dividers,6
 gsu,bench_smoothing_rate,1
-gsu,cell_area_um2,5226.46
+gsu,cell_area_um2,5263.28
 gsu,core_area_um2,82251.3
 gsu,die_area_um2,82902.4
 gsu,excepted_endpoints,3803
 gsu,exceptions,24
-gsu,hold_slack_ns,-0.006689
+gsu,hold_slack_ns,0.003635
 gsu,max_delays_ns,6
 gsu,period_ns,1
-gsu,power_mw,205.877
-gsu,setup_slack_ns,0.031739
+gsu,power_mw,206.022
+gsu,setup_slack_ns,0.012086
 gsu,smoothing_rate_per_divider_share,1
 gsu,synth_cells,25075
 gsu,timed_endpoints,47895
-gsu,wire_length_um,241054
+gsu,wire_length_um,243901
 gsu_slice,bench_cycles,4398
 gsu_slice,cell_area_um2,2200.33
 gsu_slice,core_area_um2,15159.1

@@ -219,3 +219,165 @@ at global route then stopped short of the new margin:
 It had inserted 5,207 buffers in 25 minutes, against 545 at 15 ps, and the run
 was stopped there. The margin is back at 15 ps, and run top-route-6 builds
 the tree with the moves again.
+
+Run top-route-6 built the same tree (commit fc27972) and stopped at its own
+floor at global route, with hold at -6.5 ps at FF on a scan path between two
+moved skid registers, although its repair had ended at +15.0 ps:
+
+.. code-block:: text
+
+       final |       0 |    1619 |            0 |    +0.2% |  15.003 |   0.000 | u_gather/g_response[2].u_response_fifo/storage[82]$_DFFE_PP_/D
+   Error: gsu_grt.tcl, 35 worst min slack at fast is -6.519312893375655 ps at global route, below the floor of -5 ps
+
+Legalizing the 1,619 buffers and rerouting their nets took 21 ps back on that
+path. The capture register's clock runs 73 ps behind the launch register's,
+and the data path is two buffers long.
+
+Run top-route-7: leaf buffers, more hold rounds and the ECO in the chain
+------------------------------------------------------------------------
+
+Run top-route-7 (commit 4d0be91) took three changes:
+
+- The gated leaf with 65.4 ps of clock-pin slew had its BUFx12 38 um from the
+  centre of its 18 registers. The routed leaf ran on M2 and M3, with single
+  M2 segments of 6 to 8 um, because the router takes a net that reaches
+  register clock pins on the signal layers. After the tree every leaf buffer
+  more than 10 um from the centre of its registers is now moved to that
+  centre (13 moved), so the long wire sits on the net above, which is routed on
+  the clock layers (M4 and M5 in top-route-4).
+- Global route repeats the hold repair while a corner misses hold (at most
+  three rounds).
+- The hold repair on the routed wires (``make eco-top``) is in the chain, at
+  12 threads and 20 router passes, and passes a block that meets hold on
+  unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 4_cts
+     - 5_1 first round
+     - 5_1 second round
+     - 5_2 extracted
+     - 5_3 after the ECO
+   * - setup WNS SS (ps)
+     - +22.4
+     - +14.6
+     - +14.6
+     - +61.8
+     - +26.7
+   * - hold WNS FF (ps)
+     - +2.1
+     - -4.1
+     - +14.7
+     - -2.1
+     - +3.6
+   * - hold buffers added
+     - 2,341
+     - 1,538
+     - 201
+     -
+     - 21
+   * - router markers
+     -
+     -
+     -
+     - 0
+     - 0
+
+The stages took 14 minutes (tree, 6 threads), 34 (global route), 39
+(detailed route, 12 threads) and 37 (ECO, 12 threads, every wire rerouted
+from the kept guides). Global routing left no overflow.
+
+The whole ``signoff run signoff/gsu.toml`` gave SIGNOFF FAIL with 26 checks
+passed. Slack and clocks now pass (their pending rows had become stale and
+were reported as such). Setup is +14.4 ps at SS and hold +3.6 ps at FF. Port
+skew is 27.6 ps at SS, 25.9 ps at TT and 24.7 ps at FF, against 55.4 ps in
+top-route-4, and the worst clock-pin slew is 45.2 ps at TT, against 65.4 ps.
+Drop is 1.52% on VDD and 1.91% on VSS. Two checks failed for new reasons:
+
+.. code-block:: text
+
+   electrical slew/func/SS fail 8 pins over; worst u_regs/frame_height[0]$_SDFFCE_PN0P_/SE 0.3233 ns (at most 0.32)
+   gatesim final/test=control,seed=1 fail fails from seed1, seed3: BENCH FAIL (12 errors), after: 274000 ns error: register 00000010 (STATUS) reads 00000001, expected 00000000
+
+The slew misses are SE pins of APB registers at the end of the ``scan_en``
+tree, 1% over the limit after the ECO's reroute. The ECO stage now repairs
+slew with a 10% margin on the extracted wires before its hold repair (commit
+8b2e976), and run top-route-8 reruns it.
+
+The gate-level failure is a testbench fault. A trace of the failing run
+showed the core leaving reset at 14 ns while the APB reset had not yet passed
+its synchronizer, so the request level still held its random power-up value
+and the core took a random command (state ACCUMULATE after reset). The
+specification's reset section forbids this order: ``rst_n`` must not rise
+before ``presetn`` has been low for 4 ``pclk`` cycles. The bench's power-up
+raised ``rst_n`` after 10 ns. It now raises it 8 ``clk`` cycles after
+``presetn`` (commit 7373963), and the three failing runs (control, workload and stress, seed
+1) pass on the top-route-7 netlist. The synthesized netlist had passed only
+because its random draws happened to start with the request low.
+
+Run top-route-8: slew repair in the ECO
+---------------------------------------
+
+Run top-route-8 reran the ECO stage on the routed database of top-route-7
+with the slew repair (commit 8b2e976), and sign-off at commit 79c77c8 with
+the mended testbench. The extracted wires before the ECO read setup +61.8 ps
+at SS and hold -2.1 ps at FF:
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 1 slew violations.
+   [INFO RSZ-0038] Inserted 1 buffers in 1 nets.
+   [INFO RSZ-0032] Inserted 22 hold buffers.
+   eco: 23 cells added or resized
+
+After every wire was rerouted from the kept guides the router left no
+marker, and the flow read setup +25.1 ps and hold +4.3 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-route-4
+     - top-route-7
+     - top-route-8
+   * - verdict
+     - OPEN, 27 passed
+     - FAIL, 26 passed
+     - PASS, 30 passed
+   * - setup SS, hold FF (ps)
+     - +31.7, -6.7
+     - +14.4, +3.6
+     - +12.1, +3.6
+   * - port skew SS, TT, FF (ps)
+     - 53.2, 55.0, 55.4
+     - 27.6, 25.9, 24.7
+     - 28.1, 26.1, 25.1
+   * - clock-pin slew TT (ps)
+     - 65.4
+     - 45.2
+     - 46.0
+   * - worst data slew SS (ps)
+     - below 320
+     - 323.3 on 8 SE pins
+     - 271.7
+   * - static drop VDD, VSS
+     - 1.45%, 1.91%
+     - 1.52%, 1.91%
+     - 1.52%, 1.91%
+   * - cells placed, power
+     - 30,719, 206 mW
+     - 31,211, 206 mW
+     - 31,213, 206 mW
+
+The whole ``signoff run signoff/gsu.toml`` gave SIGNOFF PASS: 30 checks
+passed, and frozen, antenna, rebuilt and faults had nothing to judge. The
+own checks pass on the same databases: flat timing in every mode at SS and FF
+(hold +3.6 ps in the top and +10.9 ps in the slices at FF), scan shift
+through all 21 chains of the final database, and check-targets (SLVT 18.1%,
+drop sum 2.51%). The sign-off figures are in ``runs/signoff.csv``.
+
+Not checked here: the slice was not rebuilt or signed off again, because
+nothing in its flow changed since slice-route-5. The margin on VSS drop is
+0.09% of the top's 2.0% share.

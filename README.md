@@ -17,51 +17,46 @@ integration notes in `doc/integration.rst`.
 
 ## Status
 
-The slice is signed off for the base revision: `signoff run
-signoff/gsu_slice.toml` gives SIGNOFF PASS (run slice-route-5). The top is
-routed to GDS, and its whole sign-off run (run top-route-4) gives SIGNOFF
-OPEN: 27 checks pass, and the two that do not stand in `signoff/pending`.
-Hold misses by 6.7 ps at FF on one endpoint, the port registers' clock
-arrival reaches 55.4 ps from the mean against 50 ps, and one gated clock leaf
-has 65.4 ps of slew at TT against 60 ps. Neither revision of the whole block
-is signed off, and the functional change (the ECO revision) has not been
-started.
+Both levels pass their sign-off for the base revision. `signoff run
+signoff/gsu_slice.toml` gives SIGNOFF PASS (run slice-route-5), and `signoff
+run signoff/gsu.toml` gives SIGNOFF PASS with 30 checks passed (run
+top-route-8). The project's own checks pass at both levels on the same
+databases. The functional change (the ECO revision) has not been started, so
+the whole block is not yet signed off for both revisions.
 
 RTL freeze is declared at commit f05bcdf, the last RTL change (the slice's
 assertions wait for a first reset, called for by the gate-level runs of
 top-route-3). Later RTL changes need a reason from a report, a review or a
-failing test.
+failing test. The testbench changed once after the freeze (commit 7373963): at
+power-up it raised `rst_n` before `presetn` had been low for 4 `pclk` cycles,
+which the specification forbids, and a gate-level run of top-route-7 failed
+on it.
 
-The flow is one step ahead of its last complete run. The port-register moves
-after the tree (`flow/scripts/gsu_port_skew.tcl`, commit 91603c0) put every
-port register within 25 ps of the mean on the placement estimate, but their
-first run (top-route-6) stopped at its global-route floor with hold at
--6.5 ps FF, so `make signoff` stops there until the floor or the hold repair
-is mended. The results below come from top-route-4, which predates the moves.
+`make signoff` builds both levels to GDS, the top's routed-wire ECO included,
+and runs both sign-offs and the own checks.
 
 ## Targets and results
 
 Figures of the slice come from run slice-route-5 (commit 9c8806a) and those
-of the top from run top-route-4 (layout at commit d4657c3, sign-off at
-2aae738). Every timing, power and drop figure rests on the fakeram models,
-and the top's on the slice's views, so all are estimates. `runs/runs.rst`
-lists every run.
+of the top from run top-route-8 (layout and sign-off at commit 79c77c8). Every
+timing, power and drop figure rests on the fakeram models, and the top's on
+the slice's views, so all are estimates. `runs/runs.rst` lists every run.
 
 | Target | Specification | `gsu_slice` | `gsu` (top) |
 |---|---|---|---|
-| setup at 1.0 GHz, SS, 5% OCV, 30 ps uncertainty | slack >= 0 | +72.9 ps, extracted | +31.7 ps, extracted |
-| hold, FF, 8 ps uncertainty | slack >= 0 | +10.5 ps, extracted | -6.7 ps on 1 endpoint (open) |
+| setup at 1.0 GHz, SS, 5% OCV, 30 ps uncertainty | slack >= 0 | +72.9 ps, extracted | +12.1 ps, extracted |
+| hold, FF, 8 ps uncertainty | slack >= 0 | +10.5 ps, extracted | +3.6 ps, extracted |
 | accumulate loop slack, SS | >= 50 ps | 214 ps (flow report, final database) | |
-| port skew | <= 50 ps | 10.2 ps | 55.4 ps on 5 to 11 of 403 port registers (open) |
-| clock-pin slew, TT | <= 60 ps | 20.9 ps | 65.4 ps on 11 pins (open) |
-| clock skew and insertion delay (measured, no target) | | 27 ps, 189 ps | 108 ps, 498 ps |
-| SLVT share | <= 32% | 25.5% | 18.4% |
+| port skew | <= 50 ps | 10.2 ps | 28.1 ps |
+| clock-pin slew, TT | <= 60 ps | 20.9 ps | 46.0 ps |
+| clock skew and insertion delay (measured, no target) | | 27 ps, 189 ps | 110 ps, 499 ps |
+| SLVT share | <= 32% | 25.5% | 18.1% |
 | outline | slice 2:1 at 53% | 176 x 88 um, 52.0% | 365.1 x 227.1 um |
 | channels between slices | <= 12 um | | 11.9 um |
-| static IR drop | 1.0% slice, 2.0% top, 3% summed | 0.60% | 1.91% (VSS), 2.50% summed |
+| static IR drop | 1.0% slice, 2.0% top, 3% summed | 0.60% | 1.91% (VSS), 2.51% summed |
 | router markers, DRC, LVS | none, pass, pass | 0, pass, pass | 0, pass, pass |
 | free M6 tracks in the slice abstract's band | at least a third | 463 of 1,375 | |
-| cells | 20,000 slice, 15,000 top | 13,125 synthesized, 15,498 placed | 25,075 synthesized, 30,719 placed |
+| cells | 20,000 slice, 15,000 top | 13,125 synthesized, 15,498 placed | 25,075 synthesized, 31,213 placed |
 | accumulate rate | >= 0.97 | | 0.9981 (workload run) |
 | smoothing rate | >= 0.97 x 6 / 6 | | 1.0000 (workload run) |
 | testbench coverage, lines and branches | >= 90% | 100%, 100% | 100%, 99.4% |
@@ -79,12 +74,12 @@ the 171 of 851 windows that it ran on.
 These scripts cover what `signoff` does not measure. Each has a planted-fault
 target that must fail (`make ...-bad`), and each was seen to fail there.
 
-| Check | Command | Result (top-route-4, slice-route-5) |
+| Check | Command | Result (top-route-8, slice-route-5) |
 |---|---|---|
-| scan shift through every chain | `make scan-slice-check scan-top-check` | pass: 4 slice chains; 21 top chains (16 slice, 4 `clk`, 1 `pclk`), run on the tree database of top-route-6 because the chain list of top-route-4 was not kept |
+| scan shift through every chain | `make scan-slice-check scan-top-check` | pass: 4 slice chains; 21 top chains (16 slice, 4 `clk`, 1 `pclk`) on the final database |
 | no control output unknown after reset, four-state, Icarus | `make reset-slice-check reset-top-check` | pass at both levels on the synthesized netlists |
-| flat timing of both levels, every mode at SS and FF | `make flat-timing` | fail: hold -6.7 ps FF inside the top; the slices' registers clock within 8 ps of the top's mean |
-| SLVT share, sum of drops, free M6 tracks of the abstract | `make check-targets` | pass: 25.5% and 18.4%, 2.50% summed, 463 tracks |
+| flat timing of both levels, every mode at SS and FF | `make flat-timing` | pass: hold +3.6 ps FF in the top and +10.9 ps in the slices; the slices' registers clock within 7.1 ps of the top's mean at FF |
+| SLVT share, sum of drops, free M6 tracks of the abstract | `make check-targets` | pass: 25.5% and 18.1%, 2.51% summed, 463 tracks |
 | floorplan and scan targets of the placed slice | `make check-floorplan` | pass (in CI) |
 
 Utilization, skew and insertion delay are measured by the flow's stage
