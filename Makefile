@@ -6,6 +6,7 @@ include flow/Makefile.flow
 -include flow/Makefile.top
 -include flow/Makefile.checks
 -include flow/Makefile.top-route
+-include flow/Makefile.eco
 
 .PHONY: all slice top model bench lockstep lockstep-bad lockstep-eco ci signoff
 .PHONY: eco-sources bench-eco eco-cases-bad status-bench status-bench-bad

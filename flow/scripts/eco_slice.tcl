@@ -1,0 +1,280 @@
+source flow/scripts/corners.tcl
+source flow/scripts/report.tcl
+source flow/scripts/eco_netlist.tcl
+set ::clock_tree_built 1
+set eco $build/eco
+file mkdir $eco $build/route $build/reports
+set start [clock seconds]
+proc elapsed {step} {
+  puts [format "eco: %s done at %d s" $step [expr {[clock seconds] - $::start}]]
+}
+
+# revised netlist, in a session of its own
+set ::env(ECO_TABLE_INPUT) $build/synth/1_synth.v
+set ::env(ECO_TABLE_OUTPUT) $eco/revised.tsv
+exec openroad -no_init -no_splash -threads [ord::thread_count] -exit flow/scripts/eco_netlist.tcl \
+  > $eco/revised_table.log 2>@ stderr
+unset ::env(ECO_TABLE_INPUT)
+
+# base database and its extracted timing
+load_stage $::env(ECO_BASE_DB)
+set block [ord::get_db_block]
+foreach corner $corners {
+  read_spef -corner $corner $::env(ECO_BASE_SPEF)
+}
+report_corners eco_before
+write_netlist_table $eco/base.tsv
+elapsed tables
+
+# patch
+exec python3 flow/scripts/eco_patch.py $eco/base.tsv $eco/revised.tsv $::env(ECO_BASE_CHAINS) $eco >@ stdout
+file copy -force $eco/scan_chains.txt $build/reports/scan_chains.txt
+elapsed patch
+
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+remove_fillers
+global_route -start_incremental
+
+# edits
+# Every pin that an edit moves, and every pin of a removed cell, marks its nets for rerouting.
+set db [ord::get_db]
+set touched {}
+set added {}
+set flops {}
+proc touch {net} {
+  if {$net ne "NULL" && ![$net isSpecial]} { dict set ::touched [$net getName] 1 }
+}
+proc find_inst {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} { error "eco: no instance $name" }
+  return $inst
+}
+proc find_net {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} { error "eco: no net $name" }
+  return $net
+}
+set patch [open $eco/eco_patch.tsv]
+set edits [split [string trimright [read $patch] \n] \n]
+close $patch
+foreach edit $edits {
+  set fields [split $edit \t]
+  switch [lindex $fields 0] {
+    net {
+      odb::dbNet_create $block [lindex $fields 1]
+    }
+    cell {
+      lassign $fields -> name master x y
+      set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      lappend added $inst
+    }
+    spare {
+      set inst [find_inst [lindex $fields 1]]
+      $inst setDoNotTouch 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [$iterm isInputSignal]} {
+          [$iterm getNet] setDoNotTouch 0
+        }
+      }
+      set tie [$block findInst [lindex $fields 1]_tie]
+      if {$tie ne "NULL"} { $tie setDoNotTouch 0 }
+    }
+    connect {
+      lassign $fields -> name pin net_name
+      set iterm [[find_inst $name] findITerm $pin]
+      touch [$iterm getNet]
+      if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+      set net [find_net $net_name]
+      $net setDoNotTouch 0
+      $iterm connect $net
+      touch $net
+    }
+    disconnect {
+      lassign $fields -> name pin
+      set iterm [[find_inst $name] findITerm $pin]
+      touch [$iterm getNet]
+      $iterm disconnect
+    }
+    remove {
+      set inst [find_inst [lindex $fields 1]]
+      foreach iterm [$inst getITerms] {
+        touch [$iterm getNet]
+      }
+      $inst setDoNotTouch 0
+      odb::dbInst_destroy $inst
+    }
+    remove_net {
+      set net [find_net [lindex $fields 1]]
+      dict unset touched [$net getName]
+      $net setDoNotTouch 0
+      odb::dbNet_destroy $net
+    }
+    flop {
+      lappend flops [lrange $fields 1 2]
+    }
+    default {
+      error "eco: unknown edit $edit"
+    }
+  }
+}
+global_connect
+
+# The spare flops take the names of the registers that they hold, so that the equivalence check
+# pairs them with the revised netlist.
+set out [open $build/reports/eco_flops.txt w]
+foreach flop $flops {
+  lassign $flop spare name
+  [find_inst $spare] rename $name
+  puts $out "$name $spare"
+}
+close $out
+puts "eco: [llength $edits] edits, [llength $added] new cells, [dict size $touched] nets touched"
+elapsed edits
+
+# slew and setup of the patch
+# The rewired decisions drive many loads from one new cell. Repair runs on placement estimates,
+# which read hold on the macro inputs some 10 ps worse than the extracted base, so hold is
+# judged on the routed database instead.
+estimate_parasitics -placement
+repair_design -slew_margin $::env(SLICE_SLEW_MARGIN)
+repair_timing -setup -setup_margin 0 -verbose
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  }
+}
+
+# legal places for new and resized cells, every other cell where it stands
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    touch [$iterm getNet]
+  }
+}
+elapsed placement
+
+# reroute the touched nets
+dict for {name value} $touched {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt -verbose
+write_db $build/route/5_1_eco.odb
+elapsed global_route
+
+# non-default rules of the kept wires
+# The router reads a stored wire as if all of it carried the net's rule, also the tapered
+# pin-access pieces that it drew at default spacing. On the slice's routed database it counted
+# 175 spacing markers on M1 and M2 this way, each on a clock net. The kept nets are therefore
+# routed without their rule and get it back before the database is written.
+set ruled {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL" || [dict exists $touched [$net getName]]} continue
+  lappend ruled $net $rule
+  $net setNonDefaultRule NULL
+}
+puts "eco: [expr {[llength $ruled] / 2}] kept nets routed under a non-default rule, checked without it"
+
+# detailed route
+# A pin of a kept net can be left without an access point (DRT-1231), since pin access is computed
+# again around the new cells. That net loses its wire too, and the router starts again.
+set freed {}
+for {set attempt 1} {1} {incr attempt} {
+  set log $build/logs/5_2_eco_route_$attempt.log
+  utl::teeFileBegin $log
+  set failed [catch {detailed_route -output_drc $build/reports/5_2_route_drc.rpt -verbose 1} message]
+  utl::teeFileEnd
+  if {!$failed} break
+  set file [open $log]
+  set text [read $file]
+  close $file
+  set pins [regexp -all -inline -- {Pin (\S+) does not have access point} $text]
+  if {![llength $pins] || $attempt >= $::env(ECO_ROUTE_ATTEMPTS)} {
+    error "eco: detailed route failed in attempt $attempt: $message"
+  }
+  foreach {line pin} $pins {
+    set term [$block findITerm $pin]
+    if {$term eq "NULL"} { set term [$block findBTerm $pin] }
+    if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+      error "eco: DRT-1231 names $pin, which is no connected pin"
+    }
+    set net [$term getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      dict set freed [$net getName] 1
+    }
+    set index [lsearch -exact $ruled $net]
+    if {$index >= 0} {
+      $net setNonDefaultRule [lindex $ruled [expr {$index + 1}]]
+      set ruled [lreplace $ruled $index [expr {$index + 1}]]
+    }
+    puts "eco: $pin has no access point, so [$net getName] is rerouted too"
+  }
+}
+foreach {net rule} $ruled {
+  $net setNonDefaultRule $rule
+}
+set out [open $build/reports/eco_rerouted.txt w]
+dict for {name value} $touched {
+  puts $out "touched $name"
+}
+dict for {name value} $freed {
+  puts $out "freed $name"
+}
+close $out
+puts "eco: [dict size $touched] nets touched by the patch and [dict size $freed] more freed for the router rerouted"
+elapsed detailed_route
+check_antennas -report_file $build/reports/5_2_antennas.txt
+write_db $build/route/5_2_route.odb
+
+# cells added, removed and resized against the base
+set after {}
+foreach inst [$block getInsts] {
+  dict set after [$inst getName] [[$inst getMaster] getName]
+}
+set counts {added 0 removed 0 resized 0}
+set out [open $build/reports/eco_counts.txt w]
+dict for {name master} $after {
+  if {[string match FILLER* $master]} continue
+  if {![dict exists $before $name]} {
+    dict incr counts added
+    puts $out "added $name $master"
+  } elseif {[dict get $before $name] ne $master} {
+    dict incr counts resized
+    puts $out "resized $name [dict get $before $name] $master"
+  }
+}
+dict for {name master} $before {
+  if {[string match FILLER* $master]} continue
+  if {![dict exists $after $name]} {
+    dict incr counts removed
+    puts $out "removed $name $master"
+  }
+}
+puts $out [format "cells added %d, removed %d, resized %d, nets rerouted %d" [dict get $counts added] \
+  [dict get $counts removed] [dict get $counts resized] [expr {[dict size $touched] + [dict size $freed]}]]
+close $out
+puts [format "eco: cells added %d, removed %d, resized %d, nets rerouted %d" [dict get $counts added] \
+  [dict get $counts removed] [dict get $counts resized] [expr {[dict size $touched] + [dict size $freed]}]]
+elapsed counts
