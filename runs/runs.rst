@@ -192,6 +192,16 @@ are estimates. Hold is at FF where marked.
      - 0 router markers, drc pass
      - 15,553
      - 2,205
+   * - slice-eco-1
+     - 163d058
+     - layout ECO of slice-route-7 to GDS, sign-off PASS but for the record row
+     - +21.7 (extracted)
+     - 0
+     - +11.4 (FF)
+     - 0
+     - 0 router markers, drc pass
+     - 15,610
+     - 2,212
    * - top-route-4
      - d4657c3
      - GDS, sign-off OPEN
