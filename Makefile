@@ -7,6 +7,7 @@ include flow/Makefile.flow
 -include flow/Makefile.checks
 -include flow/Makefile.top-route
 -include flow/Makefile.eco
+-include flow/Makefile.eco-checks
 
 .PHONY: all slice top model bench lockstep lockstep-bad lockstep-eco ci signoff
 .PHONY: eco-sources bench-eco eco-cases-bad status-bench status-bench-bad

@@ -15,8 +15,7 @@ define run_eco_stage
 	set -o pipefail; SLICE_BUILD=$(ECO) $(ECO_OPENROAD) $(1) 2>&1 | tee $(ECO)/logs/$(2).log
 endef
 
-.PHONY: synth-eco-slice route-eco-slice eco-slice eco-clock-leaves eco-clock-leaves-bad \
-	eco-scan-check
+.PHONY: synth-eco-slice route-eco-slice eco-slice eco-clock-leaves eco-clock-leaves-bad
 
 # synthesis, with the base's script and settings
 ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(SLICE_CONFIG)) \
@@ -86,7 +85,3 @@ eco-clock-leaves-bad: $(ECO)/final/6_final.odb
 	! CHECK_DB=$< CHECK_FLOPS=tests/cases/eco_gated_flop.txt SLICE_BUILD=$(ECO) \
 	  $(ECO_OPENROAD) flow/scripts/check_clock_leaves.tcl > $(ECO)/reports/eco_clock_leaves_bad.txt 2>&1
 	grep -E '^FAIL u_status/sts_drop.*clock gate' $(ECO)/reports/eco_clock_leaves_bad.txt
-
-# scan shift through the revision's chains
-eco-scan-check: $(ECO)/final/6_final.odb
-	SCAN_CHAINS=$(ECO)/reports/scan_chains.txt bash scripts/scan_shift.sh slice $< build/checks/scan_slice_eco

@@ -1,4 +1,5 @@
-# usage: make check-targets (the TARGETS_* paths and SLICE_BAND_DEPTH in the environment)
+# usage: make check-targets or check-targets-eco (the TARGETS_* paths and SLICE_BAND_DEPTH in the
+# environment, and TARGETS_REVISION=eco for the eco revision)
 
 import json
 import math
@@ -12,6 +13,9 @@ SLVT_SHARE_PCT = 32.0
 DROP_SUM_PCT = 3.0
 BAND_SHARE = 1.0 / 3.0
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
+# cells that the eco revision may add, remove or resize in all at each level
+ECO_CHANGED_CELLS = {"gsu_slice": 250, "gsu": 50}
+CHANGE_FIGURES = ("cells_added", "cells_removed", "cells_resized")
 
 results = []
 
@@ -31,6 +35,10 @@ def readable(path):
         raise SystemExit(f"FAIL missing {path}")
     return path
 
+
+revision = os.environ.get("TARGETS_REVISION", "base")
+if revision not in ("base", "eco"):
+    raise SystemExit(f"FAIL settings: TARGETS_REVISION is base or eco, not {revision}")
 
 # SLVT share and utilization of each level's final database
 for level, variable in (("gsu_slice", "TARGETS_SLICE_DB"), ("gsu", "TARGETS_TOP_DB")):
@@ -63,9 +71,11 @@ for level, variable in (("gsu_slice", "TARGETS_SLICE_DB"), ("gsu", "TARGETS_TOP_
 
 # sum of both levels' static drops
 drops = {}
+reports = {}
 for level, variable in (("gsu_slice", "TARGETS_SLICE_REPORT"), ("gsu", "TARGETS_TOP_REPORT")):
     with open(readable(setting(variable))) as handle:
         report = json.load(handle)
+    reports[level] = (setting(variable), report)
     figure = report.get("figures", {}).get("ir_drop_pct")
     if not isinstance(figure, (int, float)):
         check(f"{level} drop", False, f"no ir_drop_pct figure in {setting(variable)}")
@@ -76,6 +86,22 @@ if len(drops) == 2:
     check("drop sum", total <= DROP_SUM_PCT,
           f"{drops['gsu_slice']:.2f}% in the slice and {drops['gsu']:.2f}% at the top, "
           f"{total:.2f}% against {DROP_SUM_PCT:.1f}%")
+
+# size of the eco change
+# Sign-off judges the three figures one by one, and their sum is judged here.
+if revision == "eco":
+    for level, (path, report) in reports.items():
+        figures = report.get("figures", {})
+        missing = [name for name in CHANGE_FIGURES
+                   if not isinstance(figures.get(name), (int, float)) or isinstance(figures.get(name), bool)]
+        if missing:
+            check(f"{level} change size", False, f"{', '.join(missing)} missing from the figures of {path}")
+            continue
+        added, removed, resized = (figures[name] for name in CHANGE_FIGURES)
+        total = added + removed + resized
+        limit = ECO_CHANGED_CELLS[level]
+        check(f"{level} change size", total <= limit,
+              f"{added:g} added, {removed:g} removed, {resized:g} resized, {total:g} cells against {limit}")
 
 # free M6 tracks of the slice abstract
 # A track in the reserved band is free when no M6 pin or obstruction of the abstract lies within

@@ -3,11 +3,22 @@ set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set out $::env(FLAT_OUT)
 set slices $::env(FLAT_SLICES)
-# Netlists and parasitics are the ones that each level's sign-off run exported and timed.
-set top_run build/signoff/gsu
-set slice_run build/signoff/gsu_slice
 set failures {}
 set lines {}
+
+proc setting {name default} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# Netlists and parasitics are the ones that each level's sign-off run exported and timed.
+set top_run [setting FLAT_TOP_RUN build/signoff/gsu]
+set slice_run [setting FLAT_SLICE_RUN build/signoff/gsu_slice]
+set constraints [setting FLAT_CONSTRAINTS flow/constraints]
+set top_reports [setting FLAT_TOP_REPORTS build/gsu/reports]
+set slice_reports [setting FLAT_SLICE_REPORTS build/gsu_slice/reports]
 
 proc fail {message} {
   global failures
@@ -71,7 +82,7 @@ proc ::sta::all_registers {args} {
   }
   return $kept
 }
-read_sdc [need flow/constraints/gsu_$mode.sdc]
+read_sdc [need $constraints/gsu_$mode.sdc]
 rename ::sta::all_registers {}
 rename ::sta::flat_all_registers ::sta::all_registers
 foreach reference [array names ::clock_arrival::chosen] {
@@ -170,10 +181,10 @@ proc own_figure {file label} {
 if {$mode eq "func"} {
   foreach {side name} {max setup min hold} {
     set worst [dict get $level_worst $side]
-    set top_own [own_figure build/gsu/reports/6_final_corners.txt "$name WNS $corner (ps)"]
-    set slice_own [own_figure build/gsu_slice/reports/6_final_corners.txt "$name WNS $corner (ps)"]
+    set top_own [own_figure $top_reports/6_final_corners.txt "$name WNS $corner (ps)"]
+    set slice_own [own_figure $slice_reports/6_final_corners.txt "$name WNS $corner (ps)"]
     if {$top_own eq "" || $slice_own eq ""} {
-      fail "own $name figures at $corner missing from build/gsu/reports or build/gsu_slice/reports"
+      fail "own $name figures at $corner missing from $top_reports or $slice_reports"
       continue
     }
     set top_flat 1e30

@@ -2,7 +2,8 @@
 # usage: scripts/scan_shift.sh slice|top [NETLIST] [FOLDER]
 # NETLIST is a database or a Verilog netlist, by default the level's newest stage database.
 # The top reads the slice from SLICE_NETLIST, by default the slice's newest stage database.
-# SCAN_CHAINS names another stitch list, by default the level's own.
+# SCAN_CHAINS names another stitch list, by default the level's own, and SLICE_CHAINS the slice's
+# stitch list for the top, by default the slice's own.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -55,10 +56,11 @@ defines=()
 if [ "$level" = top ]; then
   slice_source=${SLICE_NETLIST:-$(newest_database build/gsu_slice)}
   [ -n "$slice_source" ] && [ -f "$slice_source" ] || fail "no placed slice database"
-  [ -f build/gsu_slice/reports/scan_chains.txt ] || fail "no slice stitch list"
+  slice_chains=${SLICE_CHAINS:-build/gsu_slice/reports/scan_chains.txt}
+  [ -f "$slice_chains" ] || fail "no slice stitch list $slice_chains"
   echo "slice: netlist from $slice_source"
   verilog_of "$slice_source" "$out/slice_netlist.v"
-  prepare+=(--slice-netlist "$out/slice_netlist.v" --slice-chains build/gsu_slice/reports/scan_chains.txt)
+  prepare+=(--slice-netlist "$out/slice_netlist.v" --slice-chains "$slice_chains")
   defines+=(-DTOP_LEVEL)
 fi
 
