@@ -7,12 +7,13 @@ include flow/Makefile.flow
 -include flow/Makefile.checks
 -include flow/Makefile.top-route
 -include flow/Makefile.eco
+-include flow/Makefile.eco-top
 -include flow/Makefile.eco-checks
 
 .PHONY: all slice top model bench lockstep lockstep-bad lockstep-eco ci signoff
 .PHONY: eco-sources bench-eco eco-cases-bad status-bench status-bench-bad
 
-all: views-slice views-top
+all: views-slice views-top views-eco-top
 
 # slice
 slice: place-slice
@@ -20,8 +21,9 @@ slice: place-slice
 # top level
 top: synth-top
 
-# Both levels to GDS and their views, then both sign-off runs and the own checks. Hours long.
-signoff: views-slice views-top
+# Both levels of both revisions to GDS and their views, then the four sign-off runs and the own
+# checks. Hours long.
+signoff: views-slice views-top views-eco-top
 	bash scripts/signoff.sh
 
 # protocol models, outside CI
@@ -94,7 +96,7 @@ rate-bad: rate
 # hand-off folder: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode for each
 # level and revision, with the lockstep logs of both revisions
 .PHONY: handoff
-handoff: views-slice views-top
+handoff: views-slice views-top views-eco-top
 	bash scripts/lockstep.sh base
 	bash scripts/lockstep.sh eco
 	bash scripts/handoff.sh

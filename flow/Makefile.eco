@@ -5,7 +5,9 @@ ECO_BASE := $(SLICE)
 ECO_THREADS ?= $(THREADS)
 ECO_OPENROAD := openroad -no_init -no_splash -threads $(ECO_THREADS) -exit
 ECO_RTL := $(addprefix $(ECO_SOURCES)/,$(SLICE_RTL))
-ECO_BASE_FILES := $(ECO_BASE)/final/6_final.odb $(ECO_BASE)/final/6_final.spef $(ECO_BASE)/reports/scan_chains.txt
+# The top's final database gives the wires that the top runs over the slice's pin strips.
+ECO_BASE_FILES := $(ECO_BASE)/final/6_final.odb $(ECO_BASE)/final/6_final.spef $(ECO_BASE)/reports/scan_chains.txt \
+	$(TOP)/final/6_final.odb
 
 # written with the base's final database
 $(ECO_BASE)/final/6_final.spef $(ECO_BASE)/reports/scan_chains.txt: $(ECO_BASE)/final/6_final.odb ;
@@ -35,7 +37,8 @@ $(ECO)/synth/1_synth.v: $(ECO)/stamps/synth.md5
 synth-eco-slice: $(ECO)/synth/1_synth.v
 
 # patch, placement and routing on the base's final database
-ECO_SCRIPTS := flow/scripts/eco_slice.tcl flow/scripts/eco_netlist.tcl flow/scripts/eco_patch.py
+ECO_SCRIPTS := flow/scripts/eco_slice.tcl flow/scripts/eco_netlist.tcl flow/scripts/eco_patch.py \
+	flow/scripts/eco_top_wires.tcl
 # A detailed route that stops at a pin without access reroutes that pin's net too and runs again.
 export ECO_ROUTE_ATTEMPTS := 3
 
@@ -47,6 +50,7 @@ $(ECO)/route/5_2_route.odb: $(ECO)/stamps/route.md5
 	@mkdir -p $(dir $@) $(ECO)/logs $(ECO)/reports
 	set -o pipefail; SLICE_BUILD=$(ECO) ECO_BASE_DB=$(ECO_BASE)/final/6_final.odb \
 	  ECO_BASE_SPEF=$(ECO_BASE)/final/6_final.spef ECO_BASE_CHAINS=$(ECO_BASE)/reports/scan_chains.txt \
+	  ECO_TOP_DB=$(TOP)/final/6_final.odb \
 	  $(ECO_OPENROAD) flow/scripts/eco_slice.tcl 2>&1 | tee $(ECO)/logs/5_eco.log
 	$(call router_clean,$(ECO)/reports/5_2_route_drc.rpt) || { rm -f $@; exit 1; }
 

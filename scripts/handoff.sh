@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# usage: scripts/handoff.sh [folder], after make views-slice views-top and the lockstep runs of both revisions
+# usage: scripts/handoff.sh [folder], after both revisions' views and lockstep runs
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -21,10 +21,9 @@ take() {
 
 # each level and revision: layout, abstract, timing views, netlist, parasitics, constraints
 for revision in base eco; do
-  suffix=""
-  [ "$revision" = eco ] && suffix=_eco
   for level in gsu_slice gsu; do
-    build=build/$level$suffix
+    build=build/$level
+    [ "$revision" = eco ] && build=build/eco/$level
     folder=$revision/$level
     take "$build/final/6_final.gds" "$folder/$level.gds"
     take "$build/views/$level.lef" "$folder/$level.lef"

@@ -182,6 +182,119 @@ global_route -end_incremental -congestion_report_file $build/reports/eco_congest
 write_db $build/route/5_1_eco.odb
 elapsed global_route
 
+# the top's wires over the slice
+# The abstract leaves M4 to M6 open within 0.5 um of the die's edges for the top's pin access, and
+# the top's wires run there, unseen by the slice's router. New wires in that strip shorted them in
+# run slice-eco-1 (11 markers on M4 and M5 at the top). The top's wires over any copy of the slice
+# therefore stand as obstructions while the slice is routed, and are removed after the route. A
+# box within 0.1 um of a pin on its layer is the top's connection to that pin and is left out, and
+# every other box is cut back to 0.1 um from the kept wires of the slice on its layer, where it
+# stood as close in the base. Closer obstructions put kept pin wires in breach, since the margin
+# must also cover the router's patch rectangles, which the wire path iterator does not return
+# (15 spacing markers on M5 pins with 0.06 um and the connections cut back).
+set ::env(ECO_TOP_WIRES) $eco/top_wires.txt
+exec openroad -no_init -no_splash -threads [ord::thread_count] -exit flow/scripts/eco_top_wires.tcl \
+  > $eco/top_wires.log 2>@ stderr
+set tech [$db getTech]
+set dbu [$block getDbUnitsPerMicron]
+set near [expr {round(0.1 * $dbu)}]
+set die [$block getDieArea]
+set margin [expr {round(1.0 * $dbu)}]
+set inner [list [expr {[$die xMin] + $margin}] [expr {[$die yMin] + $margin}] \
+  [expr {[$die xMax] - $margin}] [expr {[$die yMax] - $margin}]]
+
+# pins and kept wires of the slice near its edges, as layer and box
+proc near_edge {x0 y0 x1 y1} {
+  lassign $::inner ix0 iy0 ix1 iy1
+  return [expr {$x0 < $ix0 || $y0 < $iy0 || $x1 > $ix1 || $y1 > $iy1}]
+}
+set pins {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend pins [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+set kept {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [$net isSpecial]} continue
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path [odb::dbWirePath]
+  set piece [odb::dbWirePathShape]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $piece]} {
+      set shape [$piece cget -shape]
+      if {![near_edge [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} continue
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        set names [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+      } else {
+        set names [list [[$shape getTechLayer] getName]]
+      }
+      foreach name $names {
+        lappend kept [list $name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+}
+
+proc close_to {layer x0 y0 x1 y1 box} {
+  lassign $box other ox0 oy0 ox1 oy1
+  set near $::near
+  return [expr {$other eq $layer && $x0 < $ox1 + $near && $x1 > $ox0 - $near && $y0 < $oy1 + $near && $y1 > $oy0 - $near}]
+}
+
+set obstructions {}
+set cut 0
+set connections 0
+set file [open $eco/top_wires.txt]
+foreach line [split [string trim [read $file]] \n] {
+  lassign $line layer x0 y0 x1 y1
+  set connection 0
+  foreach box $pins {
+    if {[close_to $layer $x0 $y0 $x1 $y1 $box]} {
+      set connection 1
+      break
+    }
+  }
+  if {$connection} {
+    incr connections
+    continue
+  }
+  set along [expr {$x1 - $x0 >= $y1 - $y0 ? 0 : 1}]
+  set spans {}
+  foreach box $kept {
+    lassign $box kept_layer kx0 ky0 kx1 ky1
+    if {[close_to $layer $x0 $y0 $x1 $y1 $box]} {
+      lappend spans [expr {$along ? [list [expr {$ky0 - $near}] [expr {$ky1 + $near}]] : [list [expr {$kx0 - $near}] [expr {$kx1 + $near}]]}]
+    }
+  }
+  if {[llength $spans]} { incr cut }
+  set position [expr {$along ? $y0 : $x0}]
+  set end [expr {$along ? $y1 : $x1}]
+  set pieces {}
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span low high
+    if {$low > $position} { lappend pieces [list $position $low] }
+    set position [expr {max($position, $high)}]
+  }
+  if {$position < $end} { lappend pieces [list $position $end] }
+  foreach piece $pieces {
+    lassign $piece low high
+    if {$along} {
+      lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $low $x1 $high]
+    } else {
+      lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] $low $y0 $high $y1]
+    }
+  }
+}
+close $file
+puts "eco: [llength $obstructions] obstructions from the top's wires, $connections boxes at the pins left out and $cut cut back from kept wires"
+
 # non-default rules of the kept wires
 # The router reads a stored wire as if all of it carried the net's rule, also the tapered
 # pin-access pieces that it drew at default spacing. On the slice's routed database it counted
@@ -234,6 +347,9 @@ for {set attempt 1} {1} {incr attempt} {
 }
 foreach {net rule} $ruled {
   $net setNonDefaultRule $rule
+}
+foreach obstruction $obstructions {
+  odb::dbObstruction_destroy $obstruction
 }
 set out [open $build/reports/eco_rerouted.txt w]
 dict for {name value} $touched {
