@@ -269,15 +269,19 @@ that review.
        that load in every cycle (the count with 0 when nothing is
        replaced), so synthesis puts no clock gate ahead of them. The
        accumulate loop only feeds that register. In layout the new flops take
-       the status group's spare scan flops on ungated leaves.
+       spare scan flops of the status and accumulate groups on ungated
+       leaves.
      - ``gsu_slice_tb`` replace, case drain (a replacement from the macro and
        forwarded, at once followed by a QRY, drop counter checked after the
        drain and 40 idle cycles), in run ``test=collide,replace,seed=3`` of
        ``make bench-eco``. ``make eco-cases-bad`` fails that case with the
        count held behind an enable (``tests/cases/gsu_slice_status_held.sv``).
-       ``make status-bench-bad``. A check that no clock gate stands between
-       each new flop and ``clk`` on the netlist and the layout: eco layout
-       stage, not yet run.
+       ``make status-bench-bad``. ``make eco-clock-leaves`` on the ECO
+       slice's final database: each of the seven new flops reaches ``clk``
+       through seven buffers and no clock gate, and the planted drop-counter
+       flop behind ``u_status/_300_`` fails (``make eco-clock-leaves-bad``).
+       ``make eco-chain-check``: each new flop hangs on the clock leaf of the
+       spare that it took (run slice-eco-2).
    * - E3
      - medium
      - The lockstep script takes the reference's shared modules from the
@@ -304,11 +308,15 @@ that review.
      - The new flops are spread over the chains so that they stay within one
        flop. The eco revision writes its own stitch list, and the scan
        checks take it from a setting (``SCAN_CHAINS`` for the level's own
-       list). The top's scan shift still reads the slice list of the base
-       build and needs the same setting.
-     - Scan shift simulation at both levels of the eco revision and the
-       floorplan check's scan balance on the eco slice: eco layout stage,
-       not yet run.
+       list, ``SLICE_CHAINS`` for the slice's list in the top's run).
+     - ``make scan-slice-check-eco`` and ``make scan-top-check-eco``: the
+       four slice chains of 627, 627, 627 and 628 flops and the top's 21
+       chains shift through, with the ECO stitch list of the slice read
+       from ``SCAN_CHAINS`` and ``SLICE_CHAINS`` (run slice-eco-2).
+       ``make eco-chain-check``: each new flop lies on exactly one chain of
+       the list between the flops that the list names, with its SE on
+       ``scan_en``, and four planted lists fail
+       (``make eco-chain-check-bad``).
    * - E5
      - low
      - Saturating the drop counter with an evicted count takes over four

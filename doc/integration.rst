@@ -42,22 +42,26 @@ Views
      - Made by
    * - GDS
      - ``gsu``, ``gsu_slice``
-     - ``make views-slice``, ``make views-top``
+     - ``make views-top``, ``make views-eco-top`` (both levels of a revision)
    * - LEF abstract
      - ``gsu``, ``gsu_slice``
-     - ``make views-slice``, ``make views-top``
+     - the same
    * - Liberty, one file for each corner
      - ``gsu``, ``gsu_slice``
-     - ``make views-slice``, ``make views-top``, each corner in its own session
+     - the same, each corner in its own session
    * - Verilog netlist
      - ``gsu``, ``gsu_slice``
-     - ``make views-slice``, ``make views-top``
+     - the same
    * - SPEF
      - ``gsu``, ``gsu_slice``
-     - ``make views-slice``, ``make views-top``
+     - the same
    * - SDC for each mode
      - ``gsu``, ``gsu_slice``
-     - committed in ``flow/constraints``
+     - ``flow/constraints`` for the base, ``build/eco/flow/constraints``
+       (``make eco-sources``) for the ECO revision
+
+The base views are in ``build/gsu_slice`` and ``build/gsu``, the ECO
+revision's in ``build/eco/gsu_slice`` and ``build/eco/gsu``.
 
 Timing views of the SRAMs rest on the fakeram models, which have one typical
 view, so every figure derived from them is an estimate.
@@ -88,8 +92,9 @@ Test
 
 ``test_mode`` bypasses the reset synchronizers, and ``scan_en`` selects
 shift and opens every clock gate through its test enable. The block has 21 scan chains: 16 through
-the slices (four in each, of 625 or 626 flops), four on ``clk`` in the top
-and one on ``pclk``. Shift runs at 100 MHz. The chains of ASAP7's scan flop
+the slices (four in each, of 625 or 626 flops in the base revision and 627
+or 628 in the ECO revision), four on ``clk`` in the top and one on
+``pclk``. Shift runs at 100 MHz. The chains of ASAP7's scan flop
 invert, so a chain's output is the input or its complement, as listed by the
 scan shift check (``make scan-top-check``).
 
@@ -99,7 +104,8 @@ Spare cells
 Each slice holds 119 spare cells in two groups placed among the logic that
 they serve: 78 in the accumulate group and 41 in the status group, NAND2,
 NOR2, inverters, XOR2, AOI22, AO22, BUFx2 and scan flops on ungated ``clk``
-leaves, with inputs tied low.
+leaves, with inputs tied low. The ECO revision takes 27 spare gates and
+7 spare flops of each slice, which leaves 85.
 
 Revisions
 ---------
@@ -110,5 +116,6 @@ fewer than four points replaces it, the evicted count is added to the slice's
 drop counter (``sts_drop``), and ``sts_flags[4]`` of each slice carries the
 sticky replace flag, read through ``FLAGS`` bit 8k + 4. The base revision
 holds ``sts_flags[7:4]`` at 0, and its top constraints hold those slice
-outputs at 0; the ECO revision's hold only bits 7 to 5. The ECO revision's
-layout views are not built yet.
+outputs at 0; the ECO revision's hold only bits 7 to 5. The slice's Liberty
+views of the ECO revision time ``sts_flags[4]``, and the top's netlist,
+placement and wiring are the base's.

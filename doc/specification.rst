@@ -1175,6 +1175,33 @@ timed from the slice's status register to the top's ``FLAGS`` snapshot. The
 slice's own constraints are unchanged, because they already give every
 ``sts_flags`` output its budget.
 
+Layout
+~~~~~~
+
+The revision's layouts are the base's final databases changed by script, so
+the clock tree, the SRAMs, the pins, the outline and the power grid stay as
+they are. At most 250 cell instances of a slice and 50 of the top may be
+added, removed or resized in all.
+
+At the slice (``make eco-slice``, ``flow/scripts/eco_slice.tcl``) the patched
+RTL is synthesized with the base's settings. ``flow/scripts/eco_patch.py``
+compares that netlist with the base's final one by simulation signatures at
+every register input, clock-gate enable, macro input and output port, and
+copies in the fan-in cones that differ, taking a nearby spare gate of the
+right kind before it adds a cell. Gates that then drive nothing are removed.
+Each new register takes a spare scan flop of the status or accumulate group,
+which hangs on an ungated ``clk`` leaf, and is renamed to the register that
+it holds. A new register that the revision gates holds its value through a
+mux on its spare. The new flops are stitched into the chains so that the four
+chains stay within one flop of each other, and the revision has its own
+stitch list (``reports/scan_chains.txt`` of its build). New and resized cells
+are legalized with every other cell locked, and only the nets that the change
+touched are rerouted.
+
+At the top the netlist and the routed database are the base's, timed with
+the revision's constraints and slice views. The base's routed-wire stage
+(``flow/scripts/gsu_eco.tcl``) repairs only what then misses.
+
 Verification
 ~~~~~~~~~~~~
 

@@ -202,6 +202,26 @@ are estimates. Hold is at FF where marked.
      - 0 router markers, drc pass
      - 15,610
      - 2,212
+   * - slice-eco-2
+     - working tree after 72dc96a
+     - layout ECO with the pin strips closed but for 0.2 um around pins and kept wires
+     - not read
+     - 0
+     - not read
+     - 0
+     - 0 router markers; 11 at the top against the top's wires
+     - 15,610
+     - 2,212
+   * - slice-eco-3
+     - adc7f91
+     - layout ECO clear of the top's wires, sign-off PASS (recorded)
+     - +24.1 (extracted)
+     - 0
+     - +10.5 (FF)
+     - 0
+     - 0 router markers, drc pass
+     - 15,610
+     - 2,212
    * - top-route-4
      - d4657c3
      - GDS, sign-off OPEN
@@ -255,6 +275,16 @@ are estimates. Hold is at FF where marked.
    * - top-route-9
      - db2b724
      - GDS, sign-off PASS (clean checkout, no ECO needed)
+     - +8.2 (extracted)
+     - 0
+     - +1.7 (FF)
+     - 0
+     - 0 markers, deck pass
+     - 32,406
+     - 5,481
+   * - top-eco-1
+     - adc7f91
+     - ECO revision on top-route-9 with the views of slice-eco-3, nothing to repair, sign-off PASS (recorded)
      - +8.2 (extracted)
      - 0
      - +1.7 (FF)

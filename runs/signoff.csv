@@ -17,6 +17,24 @@ gsu,smoothing_rate_per_divider_share,1
 gsu,synth_cells,26959
 gsu,timed_endpoints,49875
 gsu,wire_length_um,253221
+gsu_eco,bench_accumulate_rate,0.9984
+gsu_eco,bench_cycles,67913
+gsu_eco,bench_dividers,6
+gsu_eco,bench_smoothing_rate,1
+gsu_eco,cell_area_um2,5480.61
+gsu_eco,core_area_um2,80908.2
+gsu_eco,die_area_um2,81595.1
+gsu_eco,excepted_endpoints,3817
+gsu_eco,exceptions,24
+gsu_eco,hold_slack_ns,0.00174
+gsu_eco,max_delays_ns,6
+gsu_eco,period_ns,1
+gsu_eco,power_mw,206.07
+gsu_eco,setup_slack_ns,0.008199
+gsu_eco,smoothing_rate_per_divider_share,1
+gsu_eco,synth_cells,26959
+gsu_eco,timed_endpoints,49887
+gsu_eco,wire_length_um,253221
 gsu_slice,bench_cycles,4398
 gsu_slice,cell_area_um2,2204.82
 gsu_slice,core_area_um2,14882.4
@@ -30,3 +48,16 @@ gsu_slice,setup_slack_ns,0.05308
 gsu_slice,synth_cells,13125
 gsu_slice,timed_endpoints,16974
 gsu_slice,wire_length_um,113307
+gsu_slice_eco,bench_cycles,4398
+gsu_slice_eco,cell_area_um2,2212.12
+gsu_slice_eco,core_area_um2,14882.4
+gsu_slice_eco,die_area_um2,15195.3
+gsu_slice_eco,excepted_endpoints,0
+gsu_slice_eco,exceptions,6
+gsu_slice_eco,hold_slack_ns,0.010501
+gsu_slice_eco,period_ns,1
+gsu_slice_eco,power_mw,43.1145
+gsu_slice_eco,setup_slack_ns,0.024135
+gsu_slice_eco,synth_cells,13103
+gsu_slice_eco,timed_endpoints,17019
+gsu_slice_eco,wire_length_um,116849

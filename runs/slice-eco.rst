@@ -60,22 +60,24 @@ The whole stage took 598 s on 8 threads, and no pin lost its access point
 Results
 -------
 
-Sign-off of ``signoff/gsu_slice_eco.toml`` on this database passed every check
-but ``record``, which has no row for the ECO configuration until a recorded
-run writes one.
+Sign-off of ``signoff/gsu_slice_eco.toml`` on the database of slice-eco-1
+passed every check but ``record``, which has no row for the ECO configuration
+until a recorded run writes one. The table below gives the final run,
+slice-eco-3, whose patch and cell counts are the same as slice-eco-1's and
+whose route differs only near the pins (next section).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - base (slice-route-7)
-     - ECO (slice-eco-1)
+     - ECO (slice-eco-3)
    * - setup WNS SS, sign-off (ps)
      - +53.1
-     - +21.7
+     - +24.1
    * - hold WNS FF, sign-off (ps)
      - +10.4
-     - +11.4
+     - +10.5
    * - accumulate loop slack SS, flow report (ps)
      - 205.5
      - 82.7
@@ -114,3 +116,57 @@ flops (each reaches ``clk`` through seven buffers and no clock gate) and
 failed on its planted flop behind ``u_status/_300_``, and the scan shift
 passed on the four chains of the ECO stitch list (627, 627, 627 and 628
 flops).
+
+The top's wires over the slice
+------------------------------
+
+The routed top of the ECO revision (the base's routed top with the ECO slice
+abstract) failed sign-off's routing check on slice-eco-1 with 11 markers, each
+between a new wire of the slice and a wire of the top::
+
+    fail rules/Metal_Spacing/M4: 3 ... inst:u_slice_se and net1308 at 208.929 87.303 um, ...
+    fail rules/Short/M4: 8 ... inst:u_slice_nw and rsp_data[32] at 158.481 137.301 um, ...
+
+The slice's abstract leaves M4 to M6 open within 0.5 um of the die's edges,
+so that the top can reach the pins, and shows only the pins and their own
+wires there. The top runs M4 wires along that strip under the M5 pins. The
+base slice had one internal M4 wire in its south strip, where the top had
+none, but the ECO placed the drop counter's new cones next to the status
+pins, and the router took the strip for 29 M4 and 12 M5 pieces of internal
+nets.
+
+Run slice-eco-2 closed the strips on M4 to M6 with obstructions during the
+route, open only within 0.1 um of pins and kept wires. One kept pin net
+(``sts_drop[21]``) then ended 62 nm from an obstruction with a patch
+rectangle that the wire path iterator does not return, and the router could
+not mend the spacing marker in 64 passes. With 0.2 um the route was clean,
+but 10 internal M4 pieces still found room inside the openings, and the top
+failed with 11 markers again.
+
+Run slice-eco-3 takes the obstructions from the top itself:
+``flow/scripts/eco_top_wires.tcl`` folds every wire and via of the base's
+routed top over any of the four slices into the slice's frame (858 boxes on
+M4 to M6), and each stands as an obstruction while the slice is routed, cut
+back to 0.06 um from the slice's own pins and kept wires on its layer, where
+the top connects to a pin. The obstructions are removed before the database
+is written.
+
+The route converged in four passes again (1,184, 147, 81 and 0 markers)::
+
+    eco: 246 obstructions from the top's wires, 629 boxes at the pins left out and 29 cut back from kept wires
+
+A first version that cut the top's boxes back from the pins instead of
+leaving them out, with a margin of 0.06 um, stopped at 15 spacing markers on
+M5, each between a kept pin wire and an obstruction, because the router's
+patch rectangles on the pin wires reach beyond that margin. In slice-eco-3 the
+south strip still holds new M4 and M5 pieces of 15 internal nets (between
+x = 116 and 156 um, read from the DEF), but they keep clear of the top's
+wires, and the routed top of the revision passed sign-off's routing check
+with no marker (``top-eco.rst``). The recorded sign-off run of slice-eco-3
+at commit adc7f91 gave SIGNOFF PASS with 29 checks passed::
+
+    SIGNOFF PASS gsu_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The abstract of the revision differs from the base's in one pin:
+``sts_drop[2]``, whose own wire in the strip, which the abstract joins to the
+pin, was rerouted. The pin itself is unchanged (``[frozen]`` pins).
