@@ -32,10 +32,32 @@ fi
 if [ "${RELEASE:-0}" = 1 ]; then
   options+=(--release)
 fi
-step slice-signoff signoff run signoff/gsu_slice.toml --out build/signoff/gsu_slice "${options[@]}"
-step top-signoff signoff run signoff/gsu.toml --out build/signoff/gsu "${options[@]}"
-step slice-eco-signoff signoff run signoff/gsu_slice_eco.toml --out build/signoff/gsu_slice_eco "${options[@]}"
-step top-eco-signoff signoff run signoff/gsu_eco.toml --out build/signoff/gsu_eco "${options[@]}"
+
+# The two revisions of a level run side by side, and the slices first, because a top's run reads
+# its slice's report. Two recording runs would both write runs/signoff.csv, so RECORD=1 runs them
+# one after the other.
+pair() {
+  local level=$1
+  mkdir -p build/signoff
+  if [ "${RECORD:-0}" = 1 ]; then
+    step $level-signoff signoff run signoff/$level.toml --out build/signoff/$level "${options[@]}"
+    step $level-eco-signoff signoff run signoff/${level}_eco.toml --out build/signoff/${level}_eco "${options[@]}"
+    return
+  fi
+  signoff run signoff/$level.toml --out build/signoff/$level "${options[@]}" > build/signoff/$level.log 2>&1 &
+  local base=$!
+  signoff run signoff/${level}_eco.toml --out build/signoff/${level}_eco "${options[@]}" \
+    > build/signoff/${level}_eco.log 2>&1 &
+  local eco=$!
+  wait $base
+  local base_status=$?
+  wait $eco
+  local eco_status=$?
+  step $level-signoff bash -c "cat build/signoff/$level.log; exit $base_status"
+  step $level-eco-signoff bash -c "cat build/signoff/${level}_eco.log; exit $eco_status"
+}
+pair gsu_slice
+pair gsu
 
 # own checks on the final databases and netlists
 step slice-floorplan make check-floorplan-final
