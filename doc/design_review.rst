@@ -281,7 +281,7 @@ that review.
        through seven buffers and no clock gate, and the planted drop-counter
        flop behind ``u_status/_300_`` fails (``make eco-clock-leaves-bad``).
        ``make eco-chain-check``: each new flop hangs on the clock leaf of the
-       spare that it took (run slice-eco-2).
+       spare that it took (run slice-eco-3).
    * - E3
      - medium
      - The lockstep script takes the reference's shared modules from the
@@ -312,7 +312,7 @@ that review.
      - ``make scan-slice-check-eco`` and ``make scan-top-check-eco``: the
        four slice chains of 627, 627, 627 and 628 flops and the top's 21
        chains shift through, with the ECO stitch list of the slice read
-       from ``SCAN_CHAINS`` and ``SLICE_CHAINS`` (run slice-eco-2).
+       from ``SCAN_CHAINS`` and ``SLICE_CHAINS`` (run slice-eco-3).
        ``make eco-chain-check``: each new flop lies on exactly one chain of
        the list between the flops that the list names, with its SE on
        ``scan_en``, and four planted lists fail

@@ -119,3 +119,14 @@ holds ``sts_flags[7:4]`` at 0, and its top constraints hold those slice
 outputs at 0; the ECO revision's hold only bits 7 to 5. The slice's Liberty
 views of the ECO revision time ``sts_flags[4]``, and the top's netlist,
 placement and wiring are the base's.
+
+Each ECO slice has seven more scan flops than the base, each on a former spare
+scan flop: the evicted count (``u_status/evicted[1:0]``), ``REPLACE``
+(``u_status/replace_flag``) and four valid bits of the update register and the
+write buffer (``u_accum/update_entry[0]``, ``u_accum/slot_entry[0]``,
+``[58]`` and ``[116]``), which the revision's synthesis keeps. The ECO
+slice's abstract has the base's outline and pin names. It differs in the
+shape of pin ``sts_drop[2]``, where the pin's own rerouted wire is joined to
+it, and in the obstructions of the pin strip along the south edge (58 M4 and
+18 M5 rectangles, against 27 and 5), which are the new wires of the slice
+there. The top's wires keep clear of them.

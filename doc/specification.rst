@@ -1196,7 +1196,9 @@ mux on its spare. The new flops are stitched into the chains so that the four
 chains stay within one flop of each other, and the revision has its own
 stitch list (``reports/scan_chains.txt`` of its build). New and resized cells
 are legalized with every other cell locked, and only the nets that the change
-touched are rerouted.
+touched are rerouted. The abstract leaves M4 to M6 open within 0.5 um of the
+die's edges for the top's pin access, so the top's wires over the slice stand
+as obstructions during that route, and the new wires keep clear of them.
 
 At the top the netlist and the routed database are the base's, timed with
 the revision's constraints and slice views. The base's routed-wire stage

@@ -35,3 +35,64 @@ The routed-wire stage runs again on every ``make``, because its no-repair
 path copies the routed database with the copy's old date, so make finds the
 stage's output older than its stamp. The copy is byte for byte the same, so
 no later stage runs again.
+
+Release 1.0
+-----------
+
+The same checkout, at commit adc7f91, built the ECO revision with
+``make views-eco-top`` from the base's final databases (runs slice-eco-3 and
+top-eco-1, byte for byte the DEFs of the recorded runs in the working build).
+It was then moved to commit 58d52a5, which changes only records and
+``scripts/signoff.sh``, and ran ``RELEASE=1 make signoff``. Make found every
+stage of both revisions up to date, and the four sign-off runs, each under
+the release bars, passed with their lock, record and level checks::
+
+    SIGNOFF PASS gsu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS gsu_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS gsu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS gsu_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (release run)
+     - ``gsu_slice``
+     - ``gsu_slice_eco``
+     - ``gsu``
+     - ``gsu_eco``
+   * - setup WNS SS (ps)
+     - +53.1
+     - +24.1
+     - +8.2
+     - +8.2
+   * - hold WNS FF (ps)
+     - +10.4
+     - +10.5
+     - +1.7
+     - +1.7
+   * - static IR drop (%)
+     - 0.42
+     - 0.42
+     - 1.75
+     - 1.75
+   * - port skew (ps)
+     - 7.0
+     - 6.7
+     - 49.2
+     - 49.2
+   * - DRC deck time (s)
+     - 393
+     - 403
+     - 1,815
+     - 1,849
+
+The two revisions of a level ran side by side. Every own check of both
+revisions passed, each planted fault failed as intended, and the step list
+ended with::
+
+    failed steps: none
+    28 passed, 0 failed
+
+The checkout was not emptied between the base's build at commit db2b724 and
+this run, so the base's databases come from the earlier ``make signoff`` of
+the same checkout, and the ECO revision from ``make views-eco-top`` in it.

@@ -167,6 +167,8 @@ at commit adc7f91 gave SIGNOFF PASS with 29 checks passed::
 
     SIGNOFF PASS gsu_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-The abstract of the revision differs from the base's in one pin:
+The abstract of the revision differs from the base's in one pin,
 ``sts_drop[2]``, whose own wire in the strip, which the abstract joins to the
-pin, was rerouted. The pin itself is unchanged (``[frozen]`` pins).
+pin, was rerouted (the pin itself is unchanged, ``[frozen]`` pins), and in the
+strip's obstructions, which the abstract draws from the slice's wires there:
+58 rectangles on M4 and 18 on M5, against 27 and 5 in the base.
