@@ -30,8 +30,8 @@ later commits change no input of those stages, so the release run found
 every stage up to date and ran the sign-off and own checks. The whole of both
 revisions has therefore been built by make in one checkout that started
 empty, but not by a single `make signoff` from an empty build folder.
-`make handoff` passed in the working build, with the same databases (52
-files).
+`make handoff` then passed in the same checkout (52 files, with the lockstep
+logs of both revisions).
 
 The ECO revision (the replacement of small entries, `eco/`) is a script on
 the base's final databases. At the slice it adds 117 cells, removes 94 and
