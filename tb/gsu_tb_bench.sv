@@ -544,8 +544,8 @@ package gsu_tb_bench;
       apb_expect(ADDR_THRESHOLD, THRESHOLD_RESET, '1, " (first access after the APB reset)");
     endtask
 
-    // At power-up rst_n may rise only once presetn has been low for 4 pclk cycles, since the
-    // request level keeps its power-up value until the APB reset has passed its synchronizer.
+    // At power-up rst_n may rise only once presetn has been low at 4 rising edges of pclk, since
+    // the request level keeps its power-up value until the APB reset has passed its synchronizer.
     task power_up();
       fork
         begin
@@ -739,8 +739,8 @@ package gsu_tb_bench;
       watchdog_cycles = 300000;
       set_traffic(20, 20, 20, 30);
 
-      // both resets at their minimum length from power up, and a beat and an access in
-      // the first cycle after each ends
+      // presetn at its minimum length from power up and rst_n at the first clk edge that the
+      // power-up rule allows, with a beat and an access in the first cycle after each ends
       image = build.random_frame(32, 16, 6, 90, 0, patches);
       patch_hold = 1;
       load_patches(patches, 0);
@@ -751,7 +751,15 @@ package gsu_tb_bench;
           apb_wait_allowed = 1;
         end
         begin
-          #(8 * clk_period + 0.3 * clk_period + 9.0);
+          realtime fourth_edge;
+          // The port copies rst_n at the next clk edge, so rst_n is set at the last clk edge
+          // before the 4th pclk edge of the APB reset and reaches the port at the first after it.
+          repeat (3)
+            @(pclk_edge);
+          fourth_edge = $realtime + 10.0;
+          do
+            @(clk_edge);
+          while ($realtime + clk_period <= fourth_edge);
           rst_n = 1;
           @(clk_edge);
           patch_hold = 0;
