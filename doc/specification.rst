@@ -793,9 +793,16 @@ after the ``pclk`` side has answered, because clearing it at once would let a
 snapshot be copied while it changes. Both settle within one round trip, at
 most 4 cycles of ``pclk`` plus 4 of ``clk``.
 
-At power-up ``rst_n`` must not rise before ``presetn`` has been low for 4
-cycles of ``pclk``. Otherwise the core can leave reset while the request
-level still holds its power-up value and take a random command.
+At power-up ``rst_n`` must not rise before ``presetn`` has been low at 4
+rising edges of ``pclk``. Otherwise the core can leave reset while the
+request level still holds its power-up value and take a random command. The
+APB reset synchronizer clears the request level at the third of those edges
+at the latest, and the level's own synchronizer passes the cleared value to
+the core within three ``clk`` edges. A ``rst_n`` that rises just after the
+fourth edge acts in the core's registers from the third ``clk`` edge after
+it. With 10 ``clk`` edges to a ``pclk`` cycle the rule leaves a margin of 9
+``clk`` edges, whereas a rise after the third edge would be one edge short
+when the first flop of the request synchronizer resolves late.
 ``apb_pready`` falls 2 to 3 ``pclk`` edges after ``presetn`` falls, because it
 follows the synchronized reset.
 
