@@ -301,6 +301,12 @@ module gsu_tb;
     rst_n_sampled = 0;
   end
 
+  // Assertions are held off until a core reset has acted. From a random start the core reset
+  // synchronizer can hold 1 for the first two clk edges, so the top's assertions would judge
+  // random state.
+  initial
+    $assertoff;
+
   always @(posedge clk) begin
     bit window;
     if (rst_n !== rst_n_sampled)
@@ -310,8 +316,10 @@ module gsu_tb;
     rst_n_sampled = rst_n;
     if (!rst_n)
       clk_edges_in_reset = clk_edges_since_reset_change;
-    if (!rst_n && clk_edges_since_reset_change >= 3 + sync_stages)
+    if (!rst_n && clk_edges_since_reset_change >= 3 + sync_stages && !reset_acted) begin
       reset_acted = 1;
+      $asserton;
+    end
     window = (!rst_n && clk_edges_since_reset_change >= 2 + sync_stages) ||
              (rst_n && clk_edges_since_reset_change <= 1 + sync_stages && clk_edges_in_reset >= 2 + sync_stages);
     if (window && (pix_ready !== 1'b0 || occ_ready !== 1'b0 || patch_ready !== 1'b0 || pt_valid !== 1'b0))
