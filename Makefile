@@ -47,6 +47,19 @@ lockstep-bad:
 lockstep-eco:
 	bash scripts/lockstep.sh eco
 
+# the top testbench's resets and last tests on the RTL from 100 random starts each
+.PHONY: powerup-starts powerup-starts-eco powerup-starts-bad
+powerup-starts:
+	bash scripts/powerup_starts.sh base
+
+powerup-starts-eco:
+	bash scripts/powerup_starts.sh eco
+
+# The resets test's old power-up, which raised rst_n after one pclk edge of the APB reset, must fail
+# from at least one start.
+powerup-starts-bad:
+	bash scripts/powerup_starts.sh base --bad
+
 # eco revision: the base sources patched from eco/ in build/eco
 eco-sources:
 	bash scripts/eco_sources.sh
