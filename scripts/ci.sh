@@ -26,11 +26,14 @@ step slice-function signoff run signoff/gsu_slice.toml --only lock,design,bench,
 step top-function signoff run signoff/gsu.toml --only lock,design,bench,coverage,mutants --out build/ci/top_function
 step top-rate make rate
 step top-rate-bad make rate-bad
+step top-powerup-starts make powerup-starts
+step top-powerup-starts-bad make powerup-starts-bad
 
 # eco revision on the RTL
 step eco-bench make bench-eco
 step eco-status make status-bench
 step eco-status-bad make status-bench-bad
+step eco-powerup-starts make powerup-starts-eco
 
 # slice flow through placement, with its floorplan and clock-gate checks
 step slice-place make slice

@@ -69,6 +69,8 @@ step flat-timing make flat-timing
 step targets make check-targets
 step rate make rate
 step rate-bad make rate-bad
+step powerup-starts make powerup-starts
+step powerup-starts-bad make powerup-starts-bad
 
 # own checks of the ECO revision, each with its planted input
 step eco-clock-leaves make eco-clock-leaves
@@ -86,6 +88,7 @@ step eco-top-reset make reset-top-check-eco
 step eco-flat-timing make flat-timing-eco
 step eco-targets make check-targets-eco
 step eco-targets-bad make check-targets-eco-bad
+step eco-powerup-starts make powerup-starts-eco
 
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
