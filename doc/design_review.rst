@@ -332,6 +332,58 @@ that review.
        ``make status-bench-bad``: a counter that wraps on an evicted count
        of 2 or 3 and an evicted count held behind an enable both fail.
 
+After release 1.0
+-----------------
+
+Rows R1 and R2 come from runs of the top testbench from random power-up
+state after release 1.0, at gate level on the final top netlist and on the
+RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 26 32
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - R1
+     - medium
+     - The power-up of ``gsu_tb`` resets raised ``rst_n`` about 17 ns into the
+       run, after ``presetn`` had been low at one rising edge of ``pclk``,
+       against the power-up rule of the specification. With seed 1 and
+       start 15 the core left reset at 20.5 ns with the synchronized request
+       still at its power-up level, and took a random command before the APB
+       reset cleared the level at 23.1 ns. Gate-level runs of the final top
+       netlist failed from 5 of 61 random starts (``+verilator+seed`` 6, 9,
+       15, 27 and 37), with ``STATUS`` in SMOOTH or ACCUMULATE after reset
+       instead of LOAD.
+     - The resets test raises ``rst_n`` at the first ``clk`` edge after
+       ``presetn`` has been low at 4 rising edges of ``pclk``, the boundary of
+       the rule, and keeps ``presetn`` at its minimum length. The
+       specification counts the rule's cycles as rising edges of ``pclk``
+       with ``presetn`` low and derives its margin of 9 ``clk`` edges.
+     - ``make powerup-starts`` and ``make powerup-starts-eco``: ``gsu_tb``
+       resets (seed 1, and seed 2 in test mode) and last from 100 random
+       starts each. ``make powerup-starts-bad``: the old power-up
+       (``tests/cases/powerup_early_rst_n.patch``) fails 6 of 100 starts of
+       resets with seed 1. A gate-level build of the final netlist with the
+       fixed testbench passed from the same 61 starts.
+   * - R2
+     - low
+     - From a random start the core reset synchronizer can hold 1 for the
+       first two ``clk`` edges, so the core runs on random state before any
+       reset. Unlike the slice's, the top's assertions do not wait for a
+       first reset, and RTL runs stopped at the first ``clk`` edges on the
+       line buffer, gather FIFO and point queue assertions in 105 of 200
+       random starts of ``gsu_tb`` resets and 51 of 100 of ``gsu_tb`` last.
+     - The top testbench holds assertions off until a core reset has acted,
+       the point from which it also reads the point port. The RTL is
+       unchanged.
+     - ``make powerup-starts`` and ``make powerup-starts-eco``: no assertion
+       fails in 300 runs from random starts of each revision.
+
 Protocol models
 ---------------
 

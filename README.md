@@ -51,6 +51,15 @@ testbench changed once after the freeze (commit 7373963): at power-up it
 raised `rst_n` before `presetn` had been low for 4 `pclk` cycles, which the
 specification forbids.
 
+After release 1.0 the top testbench changed twice more, with no change to the
+RTL (design review R1 and R2). The resets test had kept a power-up of its own
+that raised `rst_n` after one `pclk` edge, and gate-level runs of the final
+top netlist from 5 of 61 random starts took a random command. It now raises
+`rst_n` at the first `clk` edge that the rule allows (commit 5b00dfb). The
+top's assertions do not wait for a first reset, so the testbench holds them
+off until a core reset has acted (commit 3d02223). `make powerup-starts` runs
+the resets and last tests of both revisions from 100 random starts each.
+
 The top's routed-wire stage reroutes only the nets that its repair touched
 (commit 55aee96). Neither revision's top needed a repair, so its repair path
 ran only on a forced copy of top-route-9 (`runs/top-route.rst`).
@@ -127,6 +136,7 @@ target that must fail (`make ...-bad`), and each was seen to fail there.
 | SLVT share, sum of drops, free M6 tracks of the abstract; for the ECO also the sum of cells added, removed and resized | `make check-targets`, `make check-targets-eco` | pass: 25.4% and 20.3%, 2.17% summed, 463 tracks | pass: 25.5% and 20.3%, 2.17% summed, 463 tracks; 212 cells changed in the slice against 250, 0 at the top against 50 |
 | floorplan targets: outline, aspect ratio within 1% of 2:1, utilization 53% within 0.2 points, macros, pins, scan | `make check-floorplan`, `make check-floorplan-final` | pass: 52.96% outline utilization, 52.97% on the final database | |
 | front-end rate at 100, 75, 60 and 50% occupancy, its lost cycles by cause | `make rate` | pass: every cycle of each pass charged to a cause, issue rates 0.9977, 0.9941, 0.9593, 0.8740 | |
+| the top testbench on the RTL from random state: resets with seeds 1 and 2 (test mode) and last, 100 starts each | `make powerup-starts`, `make powerup-starts-eco` | pass at commit a578bff: 300 of 300 runs | pass at commit a578bff: 300 of 300 runs |
 | each new flop reaches `clk` through buffers alone, with no clock gate | `make eco-clock-leaves` | | pass: 7 of 7 flops, through 7 buffers |
 | each new flop on one chain of the ECO stitch list, with its SE on `scan_en` and its clock on the leaf of the spare that it took | `make eco-chain-check` | | pass: 7 of 7 |
 | supply wiring and supply pins equal to the base's | `make eco-grid-check` | | pass: 32,452 shapes and 32 pins in the slice, 59,527 shapes and 134 pins in the top |
@@ -146,7 +156,7 @@ command, which is the project's sign-off. `make model` also needs Debian's
 
 | Command | What it does |
 |---|---|
-| `.ci/run` (`make ci`) | the test command: function checks of both levels on the RTL (testbenches, coverage and mutants), the slice flow through placement with its floorplan, scan and clock-gate checks, top synthesis, and `signoff run --early` on both levels |
+| `.ci/run` (`make ci`) | the test command: function checks of both levels on the RTL (testbenches, coverage and mutants, and the top testbench from random starts), the slice flow through placement with its floorplan, scan and clock-gate checks, top synthesis, and `signoff run --early` on both levels |
 | `make slice`, `make top` | the slice through placement, the top through synthesis |
 | `make views-slice`, `make views-top` | each level to GDS and its hand-off views (LEF, Liberty per corner, netlist, SPEF) |
 | `make eco-slice`, `make views-eco-top` | the ECO revision's slice and top, each a script on the base's final database, to GDS and their views in `build/eco` |
@@ -156,6 +166,7 @@ command, which is the project's sign-off. `make model` also needs Debian's
 | `make bench` | the testbenches of both levels through `signoff` |
 | `make handoff` | `build/handoff/{base,eco}/{gsu_slice,gsu}/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner and the SDC of each mode (the top's modes source `gsu_common.sdc`), with `lockstep.log` of each revision and an md5 `MANIFEST`; it fails and lists whatever is missing |
 | `make rate`, `make rate-bad` | the occupancy runs of the top testbench with the rate probe, and the summary's planted fault |
+| `make powerup-starts`, `make powerup-starts-eco`, `make powerup-starts-bad` | the top testbench from random starts on each revision's RTL, and the resets test's old power-up, which must fail |
 | `make eco-sources` | the ECO revision's sources, the base with `eco/` applied, in `build/eco` |
 | `make bench-eco` | the ECO revision's testbenches of both levels through `signoff` |
 | `make lockstep REVISION=eco` | the lockstep run of the ECO revision, its reference patched from `eco/` |
