@@ -335,9 +335,9 @@ that review.
 After release 1.0
 -----------------
 
-Rows R1 and R2 come from runs of the top testbench from random power-up
-state after release 1.0, at gate level on the final top netlist and on the
-RTL.
+Row R1 comes from one ``make signoff`` of release 1.0 from an empty build
+folder, and its test from runs of the top testbench from random power-up
+state, at gate level on the final top netlist and on the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -349,7 +349,7 @@ RTL.
      - Fix
      - Test or run
    * - R1
-     - medium
+     - high
      - The power-up of ``gsu_tb`` resets raised ``rst_n`` about 17 ns into the
        run, after ``presetn`` had been low at one rising edge of ``pclk``,
        against the power-up rule of the specification. With seed 1 and
@@ -363,26 +363,18 @@ RTL.
        ``presetn`` has been low at 4 rising edges of ``pclk``, the boundary of
        the rule, and keeps ``presetn`` at its minimum length. The
        specification counts the rule's cycles as rising edges of ``pclk``
-       with ``presetn`` low and derives its margin of 9 ``clk`` edges.
+       with ``presetn`` low and derives its margin of 9 ``clk`` edges. From a
+       random start the core reset synchronizer can also hold 1 for the first
+       two ``clk`` edges, and the top's assertions, which do not wait for a
+       first reset, then stopped about half of the RTL runs from random
+       starts, so the testbench holds assertions off until a core reset has
+       acted. The RTL is unchanged.
      - ``make powerup-starts`` and ``make powerup-starts-eco``: ``gsu_tb``
        resets (seed 1, and seed 2 in test mode) and last from 100 random
-       starts each. ``make powerup-starts-bad``: the old power-up
-       (``tests/cases/powerup_early_rst_n.patch``) fails 6 of 100 starts of
-       resets with seed 1. A gate-level build of the final netlist with the
-       fixed testbench passed from the same 61 starts.
-   * - R2
-     - low
-     - From a random start the core reset synchronizer can hold 1 for the
-       first two ``clk`` edges, so the core runs on random state before any
-       reset. Unlike the slice's, the top's assertions do not wait for a
-       first reset, and RTL runs stopped at the first ``clk`` edges on the
-       line buffer, gather FIFO and point queue assertions in 105 of 200
-       random starts of ``gsu_tb`` resets and 51 of 100 of ``gsu_tb`` last.
-     - The top testbench holds assertions off until a core reset has acted,
-       the point from which it also reads the point port. The RTL is
-       unchanged.
-     - ``make powerup-starts`` and ``make powerup-starts-eco``: no assertion
-       fails in 300 runs from random starts of each revision.
+       starts each, with no assertion failing. ``make powerup-starts-bad``:
+       the old power-up (``tests/cases/powerup_early_rst_n.patch``) fails 6
+       of 100 starts of resets with seed 1. A gate-level build of the final
+       netlist with the fixed testbench passed from the same 61 starts.
 
 Protocol models
 ---------------

@@ -52,7 +52,7 @@ raised `rst_n` before `presetn` had been low for 4 `pclk` cycles, which the
 specification forbids.
 
 After release 1.0 the top testbench changed twice more, with no change to the
-RTL (design review R1 and R2). The resets test had kept a power-up of its own
+RTL (design review R1). The resets test had kept a power-up of its own
 that raised `rst_n` after one `pclk` edge, and gate-level runs of the final
 top netlist from 5 of 61 random starts took a random command. It now raises
 `rst_n` at the first `clk` edge that the rule allows (commit 5b00dfb). The
