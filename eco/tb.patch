@@ -150,7 +150,7 @@ index 0000000..62e58e2
 +
 +endmodule
 diff --git a/tb/gsu_slice_tb.sv b/tb/gsu_slice_tb.sv
-index bb7d953..96c3204 100644
+index ec752c0..96c3204 100644
 --- a/tb/gsu_slice_tb.sv
 +++ b/tb/gsu_slice_tb.sv
 @@ -100,12 +100,19 @@ module gsu_slice_tb;
@@ -213,7 +213,7 @@ index bb7d953..96c3204 100644
      cmd_status[index] = statuses - 1;
      commands++;
    endtask
-@@ -292,16 +304,18 @@ module gsu_slice_tb;
+@@ -292,10 +304,11 @@ module gsu_slice_tb;
      last_clear_command = -1;
      epoch_base = commands;
      forced_since_reset = 0;
@@ -226,14 +226,7 @@ index bb7d953..96c3204 100644
      status_pos = statuses - 1;
      status_floor = statuses - 1;
    endtask
- 
-   task automatic check_reset_values();
-     if (rsp_valid !== 1'b0) fail("rsp_valid high in reset");
-+    if (cmd_ready !== 1'b0) fail("cmd_ready high in reset");
-     if (sts_drop !== 32'd0) fail($sformatf("sts_drop %0d in reset", sts_drop));
-     if (sts_flags !== 8'd0) fail($sformatf("sts_flags %02h in reset", sts_flags));
-   endtask
-@@ -425,11 +439,12 @@ module gsu_slice_tb;
+@@ -426,11 +439,12 @@ module gsu_slice_tb;
      while (limit > first && status_min[limit] > at) limit--;
      index = first;
      while (index <= limit && !(status_drop[index] == longint'(sts_drop) && status_conflict[index] == sts_flags[0]
@@ -249,7 +242,7 @@ index bb7d953..96c3204 100644
        return;
      end
      status_pos = index;
-@@ -517,6 +532,10 @@ module gsu_slice_tb;
+@@ -518,6 +532,10 @@ module gsu_slice_tb;
      foreach (timing[i]) begin
        if (!timing[i].alive) continue;
        accepted = timing[i].step(at, arrival_valid, int'(arrival_op), arrival_key);
@@ -260,7 +253,7 @@ index bb7d953..96c3204 100644
        if (arrival_valid && arrival_fate == FATE_ACCEPTED && !accepted)
          timing[i].kill($sformatf("command of cycle %0d lost", at));
        if (arrival_valid && arrival_fate == FATE_LOST && accepted)
-@@ -529,7 +548,7 @@ module gsu_slice_tb;
+@@ -530,7 +548,7 @@ module gsu_slice_tb;
      if (started && reset_previous) begin
        check_reset_values();
      end else if (started) begin
@@ -269,7 +262,7 @@ index bb7d953..96c3204 100644
        check_clearing(cycle);
        check_overflow(cycle);
        check_responses(cycle);
-@@ -1530,6 +1549,275 @@ module gsu_slice_tb;
+@@ -1531,6 +1549,275 @@ module gsu_slice_tb;
      settle();
    endtask
  
@@ -545,7 +538,7 @@ index bb7d953..96c3204 100644
    // bench self-check of the cell helpers against the model
    task automatic check_helpers();
      cell_t target;
-@@ -1556,20 +1844,35 @@ module gsu_slice_tb;
+@@ -1557,20 +1844,35 @@ module gsu_slice_tb;
      void'($value$plusargs("trace_to=%d", trace_to));
      parity_x = $urandom_range(1);
      parity_y = $urandom_range(1);
@@ -594,7 +587,7 @@ index bb7d953..96c3204 100644
      settle();
      if (pending_rsp.size() != 0 || plan.size() != 0) fail("bench: run ended with work left");
      if (responses_checked == 0) fail("bench: no response checked");
-@@ -1581,6 +1884,10 @@ module gsu_slice_tb;
+@@ -1582,6 +1884,10 @@ module gsu_slice_tb;
      foreach (timing[i])
        $display("pipeline timing with %0d cycle(s) after a clear: %s", i, timing[i].alive ? "matched" : timing[i].verdict);
      $display("pipeline timing checked in %0d cycles", timing_cycles);

@@ -302,6 +302,7 @@ module gsu_slice_tb;
 
   task automatic check_reset_values();
     if (rsp_valid !== 1'b0) fail("rsp_valid high in reset");
+    if (cmd_ready !== 1'b0) fail("cmd_ready high in reset");
     if (sts_drop !== 32'd0) fail($sformatf("sts_drop %0d in reset", sts_drop));
     if (sts_flags !== 8'd0) fail($sformatf("sts_flags %02h in reset", sts_flags));
   endtask

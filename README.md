@@ -60,9 +60,7 @@ its limit) are the thinnest margins of both revisions. The retry of both ECO
 stages after a pin without an access point (DRT-1231) has never been needed,
 so it is untested. The slice ECO's route keeps clear of the top's wires by
 obstructions taken from the base's routed top, so a change of the top's
-routing needs the slice ECO to run again, which make's stamps enforce. The
-base testbench does not check `cmd_ready` during a reset (the ECO bench
-does).
+routing needs the slice ECO to run again, which make's stamps enforce.
 
 ## Targets and results
 
