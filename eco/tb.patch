@@ -150,7 +150,7 @@ index 0000000..62e58e2
 +
 +endmodule
 diff --git a/tb/gsu_slice_tb.sv b/tb/gsu_slice_tb.sv
-index ec752c0..96c3204 100644
+index 873e008..f59ee6a 100644
 --- a/tb/gsu_slice_tb.sv
 +++ b/tb/gsu_slice_tb.sv
 @@ -100,12 +100,19 @@ module gsu_slice_tb;
@@ -173,7 +173,7 @@ index ec752c0..96c3204 100644
    int status_min [MAX_COMMANDS + 256];
    int status_pos = 0;
    int status_floor = 0;
-@@ -179,16 +186,19 @@ module gsu_slice_tb;
+@@ -180,16 +187,19 @@ module gsu_slice_tb;
      return last_clear_high <= at - DRAIN_CYCLES;
    endfunction
  
@@ -195,7 +195,7 @@ index ec752c0..96c3204 100644
    endfunction
  
    // driver
-@@ -215,6 +225,8 @@ module gsu_slice_tb;
+@@ -216,6 +226,8 @@ module gsu_slice_tb;
        OP_ACC: begin
          if (!model.known) fail("bench: ACC sent while the cell table is undefined");
          model.accumulate(data);
@@ -204,7 +204,7 @@ index ec752c0..96c3204 100644
        end
        OP_QRY: begin
          cmd_response[index] = model.query(data);
-@@ -231,7 +243,7 @@ module gsu_slice_tb;
+@@ -232,7 +244,7 @@ module gsu_slice_tb;
        end
        default: ;
      endcase
@@ -213,7 +213,7 @@ index ec752c0..96c3204 100644
      cmd_status[index] = statuses - 1;
      commands++;
    endtask
-@@ -292,10 +304,11 @@ module gsu_slice_tb;
+@@ -293,10 +305,11 @@ module gsu_slice_tb;
      last_clear_command = -1;
      epoch_base = commands;
      forced_since_reset = 0;
@@ -226,7 +226,7 @@ index ec752c0..96c3204 100644
      status_pos = statuses - 1;
      status_floor = statuses - 1;
    endtask
-@@ -426,11 +439,12 @@ module gsu_slice_tb;
+@@ -427,11 +440,12 @@ module gsu_slice_tb;
      while (limit > first && status_min[limit] > at) limit--;
      index = first;
      while (index <= limit && !(status_drop[index] == longint'(sts_drop) && status_conflict[index] == sts_flags[0]
@@ -242,7 +242,7 @@ index ec752c0..96c3204 100644
        return;
      end
      status_pos = index;
-@@ -518,6 +532,10 @@ module gsu_slice_tb;
+@@ -519,6 +533,10 @@ module gsu_slice_tb;
      foreach (timing[i]) begin
        if (!timing[i].alive) continue;
        accepted = timing[i].step(at, arrival_valid, int'(arrival_op), arrival_key);
@@ -253,7 +253,7 @@ index ec752c0..96c3204 100644
        if (arrival_valid && arrival_fate == FATE_ACCEPTED && !accepted)
          timing[i].kill($sformatf("command of cycle %0d lost", at));
        if (arrival_valid && arrival_fate == FATE_LOST && accepted)
-@@ -530,7 +548,7 @@ module gsu_slice_tb;
+@@ -531,7 +549,7 @@ module gsu_slice_tb;
      if (started && reset_previous) begin
        check_reset_values();
      end else if (started) begin
@@ -262,8 +262,8 @@ index ec752c0..96c3204 100644
        check_clearing(cycle);
        check_overflow(cycle);
        check_responses(cycle);
-@@ -1531,6 +1549,275 @@ module gsu_slice_tb;
-     settle();
+@@ -1707,6 +1725,275 @@ module gsu_slice_tb;
+              lower.size(), ready_low_cycles - first_ready_low);
    endtask
  
 +  // status of a settled slice against values worked out for the case, and the model against the same
@@ -538,56 +538,23 @@ index ec752c0..96c3204 100644
    // bench self-check of the cell helpers against the model
    task automatic check_helpers();
      cell_t target;
-@@ -1557,20 +1844,35 @@ module gsu_slice_tb;
+@@ -1733,6 +2020,7 @@ module gsu_slice_tb;
      void'($value$plusargs("trace_to=%d", trace_to));
      parity_x = $urandom_range(1);
      parity_y = $urandom_range(1);
 +    void'($value$plusargs("case=%s", case_name));
      check_helpers();
--    case (test_name)
--      "protocol": test_protocol();
--      "accumulate": test_accumulate();
--      "collide": test_collide();
--      "stale": test_stale();
--      "macro": test_macro();
--      "visible": test_visible();
--      "edges": test_edges();
--      "latency": test_latency();
--      "reset": test_reset();
--      "random": test_random();
--      default: fail($sformatf("unknown test %s", test_name));
--    endcase
-+
-+    // tests named with commas between them run one after another
-+    begin
-+      string names [$];
-+      int from;
-+      from = 0;
-+      for (int i = 0; i <= test_name.len(); i++)
-+        if (i == test_name.len() || test_name[i] == ",") begin
-+          names.push_back(test_name.substr(from, i - 1));
-+          from = i + 1;
-+        end
-+      foreach (names[n])
-+        case (names[n])
-+          "protocol": test_protocol();
-+          "accumulate": test_accumulate();
-+          "collide": test_collide();
-+          "stale": test_stale();
-+          "macro": test_macro();
-+          "visible": test_visible();
-+          "edges": test_edges();
-+          "latency": test_latency();
-+          "reset": test_reset();
-+          "random": test_random();
+ 
+     // tests named with commas between them run one after another
+@@ -1759,6 +2047,7 @@ module gsu_slice_tb;
+           "reset": test_reset();
+           "random": test_random();
+           "workload": test_workload();
 +          "replace": test_replace();
-+          default: fail($sformatf("unknown test %s", names[n]));
-+        endcase
-+    end
-     settle();
-     if (pending_rsp.size() != 0 || plan.size() != 0) fail("bench: run ended with work left");
-     if (responses_checked == 0) fail("bench: no response checked");
-@@ -1582,6 +1884,10 @@ module gsu_slice_tb;
+           default: fail($sformatf("unknown test %s", names[n]));
+         endcase
+       end
+@@ -1774,6 +2063,10 @@ module gsu_slice_tb;
      foreach (timing[i])
        $display("pipeline timing with %0d cycle(s) after a clear: %s", i, timing[i].alive ? "matched" : timing[i].verdict);
      $display("pipeline timing checked in %0d cycles", timing_cycles);

@@ -155,6 +155,7 @@ module gsu_slice_tb;
   int trace_from = NEVER;
   int trace_to = NEVER;
   int lost_commands = 0;
+  int ready_low_cycles = 0;
 
   task automatic fail(input string message);
     failures++;
@@ -541,6 +542,7 @@ module gsu_slice_tb;
         if (cmd_ready !== 1'b1) fail("cmd_ready low in a drained slice");
         ready_idle++;
       end
+      if (cmd_ready !== 1'b1) ready_low_cycles++;
     end
     if (trace_from <= cycle && cycle <= trace_to)
       $display("trace %0d: rst %0d cmd %0d/%0d key %03h ready %0d rsp %0d flags %02h drop %0d | fifo %0d stage %0d:%03h update %0d:%03h buffer %0d responses %0d first %0d",
@@ -752,7 +754,9 @@ module gsu_slice_tb;
                         $urandom_range(7)), 0, 1);
   endtask
 
+  // a test that follows another in the same run finds the slice out of reset
   task automatic wait_reset_done();
+    if (started && !reset_previous && reset_left == 0) return;
     while (reset_left > 0 || !reset_previous) step();
     while (reset_previous) step();
   endtask
@@ -1531,6 +1535,178 @@ module gsu_slice_tb;
     settle();
   endtask
 
+  function automatic int pick(input int weight [$]);
+    int draw;
+    draw = $urandom_range(weight.sum() - 1);
+    foreach (weight[i]) begin
+      if (draw < weight[i]) return i;
+      draw -= weight[i];
+    end
+    return weight.size() - 1;
+  endfunction
+
+  function automatic int cell_number(input cell_t target);
+    return (target.x << 14) | (target.y << 7) | target.z;
+  endfunction
+
+  function automatic cell_t z_neighbour(input cell_t target, input int step_z);
+    target.z = (target.z + step_z) & 127;
+    return target;
+  endfunction
+
+  // The busiest slice of the top's workload frame (u_slice_sw in the top testbench's workload
+  // run) took one CLR, 9,278 ACCs on 322 cells and 3,968 QRYs. The tables below are that
+  // slice's counts: points of one cell in a row, cycles between ACCs, QRY bursts and the
+  // cells of each QRY that had been accumulated. Gaps and QRY kinds are dealt from their
+  // exact counts, and each gap range keeps its measured mean.
+  task automatic test_workload();
+    localparam int POINTS = 9278;
+    localparam int CELLS = 322;
+    localparam int QUERIES = 3968;
+    int run_count [$] = '{489, 276, 193, 181, 149, 165, 138, 529};
+    int gap_count [11] = '{7755, 448, 147, 86, 85, 352, 82, 67, 124, 113, 18};
+    int gap_low [11] = '{1, 2, 3, 4, 5, 9, 10, 17, 33, 65, 129};
+    int gap_high [11] = '{1, 2, 3, 4, 6, 9, 15, 31, 50, 93, 191};
+    int burst_count [4] = '{954, 2, 2, 3};
+    int burst_size [4] = '{2, 3, 256, 514};
+    int kind_count [4] = '{1752, 678, 612, 926};
+    cell_t cells [$];
+    cell_t lower [$];
+    cell_t top [$];
+    cell_t bottom [$];
+    cell_t target;
+    bit accumulated [int];
+    int bursts [$];
+    int gaps [$];
+    int kinds [$];
+    int first_command;
+    int first_response;
+    int first_ready_low;
+    int clear_sent;
+    int quota;
+    int run;
+    int size;
+    int qz;
+    int wz;
+    int acc_first;
+    int acc_last;
+    int qry_first;
+    int qry_last;
+    int acc_sent;
+    int qry_sent;
+    int lower_hits;
+    int upper_hits;
+
+    start();
+    clear_sent = cmd_cycle[commands - 1];
+
+    // cells in short columns along z, as a surface crosses them
+    while (cells.size() < CELLS) begin
+      target = random_cell();
+      for (int level = $urandom_range(3); level >= 0 && cells.size() < CELLS; level--) begin
+        if (accumulated.exists(cell_number(target))) break;
+        accumulated[cell_number(target)] = 1;
+        cells.push_back(target);
+        target = z_neighbour(target, 1);
+      end
+    end
+    foreach (cells[i]) begin
+      if (accumulated.exists(cell_number(z_neighbour(cells[i], 1)))) lower.push_back(cells[i]);
+      else top.push_back(cells[i]);
+      if (!accumulated.exists(cell_number(z_neighbour(cells[i], -1)))) bottom.push_back(cells[i]);
+    end
+
+    // accumulate pass, 405 cycles after the CLR
+    // Rows run over groups of 8 to 28 cells, so that a cell comes back after about as many
+    // others as in the frame.
+    while (cycle < clear_sent + 404) step();
+    first_command = commands;
+    first_ready_low = ready_low_cycles;
+    foreach (gap_count[i]) repeat (gap_count[i]) gaps.push_back(i);
+    gaps.shuffle();
+    gaps.push_front(0);
+    for (int first = 0; first < CELLS; first += size) begin
+      size = $urandom_range(28, 8);
+      if (size > CELLS - first) size = CELLS - first;
+      quota = POINTS * (first + size) / CELLS - POINTS * first / CELLS;
+      while (quota > 0)
+        for (int i = first; i < first + size && quota > 0; i++) begin
+          run = pick(run_count) + 1;
+          if (run > quota) run = quota;
+          quota -= run;
+          repeat (run) begin
+            int range;
+            range = gaps.pop_front();
+            acc(cells[i], $urandom_range(gap_high[range], gap_low[range]) - 1);
+            if (plan.size() > 32) wait_plan(8);
+          end
+        end
+    end
+    wait_plan();
+
+    // query pass, 778 cycles after the last ACC, in bursts 31 cycles apart
+    step(777);
+    first_response = responses_checked;
+    foreach (burst_count[i]) repeat (burst_count[i]) bursts.push_back(burst_size[i]);
+    bursts.shuffle();
+    foreach (kind_count[i]) repeat (kind_count[i]) kinds.push_back(i);
+    kinds.shuffle();
+    foreach (bursts[b])
+      for (int i = 0; i < bursts[b]; i++) begin
+        case (kinds.pop_front())
+          0: begin
+            target = lower[$urandom_range(lower.size() - 1)];
+            qz = target.z;
+          end
+          1: begin
+            target = top[$urandom_range(top.size() - 1)];
+            qz = target.z;
+          end
+          2: begin
+            target = bottom[$urandom_range(bottom.size() - 1)];
+            qz = (target.z + 127) & 127;
+          end
+          default: begin
+            do target = random_cell();
+            while (accumulated.exists(cell_number(target)) || accumulated.exists(cell_number(z_neighbour(target, 1))));
+            qz = target.z;
+          end
+        endcase
+        wz = $urandom_range(7);
+        push(OP_QRY, query_data(target.x * 8 + $urandom_range(7), target.y * 8 + $urandom_range(7), (qz * 8 + 4 + wz) & 1023,
+                                target.x, target.y, qz, wz), i == 0 && b != 0 ? 30 : 0);
+        if (plan.size() > 32) wait_plan(8);
+      end
+    settle();
+
+    // what the slice took, against the frame's figures
+    acc_sent = 0;
+    qry_sent = 0;
+    lower_hits = 0;
+    upper_hits = 0;
+    for (int index = first_command; index < commands; index++)
+      if (cmd_opcode[index] == OP_ACC) begin
+        if (acc_sent == 0) acc_first = cmd_cycle[index];
+        acc_last = cmd_cycle[index];
+        acc_sent++;
+      end else if (cmd_opcode[index] == OP_QRY) begin
+        if (qry_sent == 0) qry_first = cmd_cycle[index];
+        qry_last = cmd_cycle[index];
+        qry_sent++;
+        lower_hits += cmd_response[index][42];
+        upper_hits += cmd_response[index][43];
+      end
+    if (acc_sent != POINTS || qry_sent != QUERIES || responses_checked - first_response != QUERIES)
+      fail($sformatf("bench: workload sent %0d ACC and %0d QRY with %0d responses checked", acc_sent, qry_sent,
+                     responses_checked - first_response));
+    $display("workload: %0d ACC on %0d cells (%0.2f%% repeated), %0.4f ACC a cycle over %0d cycles", acc_sent, cells.size(),
+             100.0 * (acc_sent - cells.size()) / acc_sent, real'(acc_sent) / (acc_last - acc_first + 1), acc_last - acc_first + 1);
+    $display("workload: %0d QRY, %0.4f QRY a cycle over %0d cycles, cell qz found in %0d responses, qz + 1 in %0d",
+             qry_sent, real'(qry_sent) / (qry_last - qry_first + 1), qry_last - qry_first + 1, lower_hits, upper_hits);
+    $display("workload: %0d cells with the cell above accumulated, cmd_ready low in %0d cycles from the first ACC to the end",
+             lower.size(), ready_low_cycles - first_ready_low);
+  endtask
+
   // bench self-check of the cell helpers against the model
   task automatic check_helpers();
     cell_t target;
@@ -1558,19 +1734,35 @@ module gsu_slice_tb;
     parity_x = $urandom_range(1);
     parity_y = $urandom_range(1);
     check_helpers();
-    case (test_name)
-      "protocol": test_protocol();
-      "accumulate": test_accumulate();
-      "collide": test_collide();
-      "stale": test_stale();
-      "macro": test_macro();
-      "visible": test_visible();
-      "edges": test_edges();
-      "latency": test_latency();
-      "reset": test_reset();
-      "random": test_random();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+
+    // tests named with commas between them run one after another
+    begin
+      string names [$];
+      int from;
+      from = 0;
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          names.push_back(test_name.substr(from, i - 1));
+          from = i + 1;
+        end
+      foreach (names[n]) begin
+        set_gaps(0, 0);
+        case (names[n])
+          "protocol": test_protocol();
+          "accumulate": test_accumulate();
+          "collide": test_collide();
+          "stale": test_stale();
+          "macro": test_macro();
+          "visible": test_visible();
+          "edges": test_edges();
+          "latency": test_latency();
+          "reset": test_reset();
+          "random": test_random();
+          "workload": test_workload();
+          default: fail($sformatf("unknown test %s", names[n]));
+        endcase
+      end
+    end
     settle();
     if (pending_rsp.size() != 0 || plan.size() != 0) fail("bench: run ended with work left");
     if (responses_checked == 0) fail("bench: no response checked");
