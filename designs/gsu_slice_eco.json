@@ -15,7 +15,7 @@
   "inc": [],
   "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "bench": {"top": "gsu_slice_tb", "files": ["build/eco/model/gsu_slice_model.sv", "build/eco/tb/gsu_slice_tb.sv"], "inc": [], "data": [], "seconds": 20, "plusargs": ["+test=protocol +seed=1", "+test=accumulate +seed=2", "+test=collide,replace +seed=3", "+test=stale +seed=4", "+test=macro +seed=5", "+test=visible +seed=6", "+test=edges +seed=7", "+test=latency +seed=8", "+test=reset +seed=9", "+test=random +seed=10", "+test=random +seed=11 +resets=2", "+test=random +seed=12 +commands=12000"]},
+  "bench": {"top": "gsu_slice_tb", "files": ["build/eco/model/gsu_slice_model.sv", "build/eco/tb/gsu_slice_tb.sv"], "inc": [], "data": [], "seconds": 20, "plusargs": ["+test=workload +seed=13", "+test=protocol +seed=1", "+test=accumulate +seed=2", "+test=collide,replace +seed=3", "+test=macro +seed=5", "+test=visible +seed=6", "+test=edges +seed=7", "+test=latency,stale +seed=8", "+test=reset +seed=9", "+test=random +seed=10", "+test=random +seed=11 +resets=2", "+test=random +seed=12 +commands=12000"]},
   "spec": "doc/specification.rst",
   "model": null,
   "macros": ["fakeram_256x64"],
