@@ -35,7 +35,7 @@ gsu_eco,smoothing_rate_per_divider_share,1
 gsu_eco,synth_cells,26959
 gsu_eco,timed_endpoints,49887
 gsu_eco,wire_length_um,253221
-gsu_slice,bench_cycles,4398
+gsu_slice,bench_cycles,66687
 gsu_slice,cell_area_um2,2204.82
 gsu_slice,core_area_um2,14882.4
 gsu_slice,die_area_um2,15195.3
@@ -43,12 +43,12 @@ gsu_slice,excepted_endpoints,0
 gsu_slice,exceptions,6
 gsu_slice,hold_slack_ns,0.010386
 gsu_slice,period_ns,1
-gsu_slice,power_mw,43.1145
+gsu_slice,power_mw,42.8668
 gsu_slice,setup_slack_ns,0.05308
 gsu_slice,synth_cells,13125
 gsu_slice,timed_endpoints,16974
 gsu_slice,wire_length_um,113307
-gsu_slice_eco,bench_cycles,4398
+gsu_slice_eco,bench_cycles,66687
 gsu_slice_eco,cell_area_um2,2212.12
 gsu_slice_eco,core_area_um2,14882.4
 gsu_slice_eco,die_area_um2,15195.3

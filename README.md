@@ -100,6 +100,15 @@ thinnest margins of both revisions. The ECO slice's setup slack fell from
 enable, whose logic the drop counter's new cones widened, and its loop slack
 from 205.5 to 82.7 ps, above the 50 ps that the specification reserves.
 
+The slice's power, which has no target, is taken from the slice
+testbench's workload run, which drives one slice as the top's workload frame
+drives its busiest slice. On the final database of release 1.0 it gives an
+estimated 42.87 mW, against 43.11 mW on the protocol run that sign-off used
+before, and 38.6 mW of either is the macros' fakeram figure
+(`runs/slice-workload.rst`).
+`runs/signoff.csv` holds the new power and cycle figures of the slice from
+recorded runs of those checks alone.
+
 The sign-off DRC deck runs on a sample of windows: at the slice on 36 of 162,
 at the top on 171 of 851 (with the slices' own layout in place), and judged no
 marker in either run.
