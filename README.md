@@ -69,9 +69,7 @@ its limit) are the thinnest margins of both revisions. The retry of both ECO
 stages after a pin without an access point (DRT-1231) has never been needed,
 so it is untested. The slice ECO's route keeps clear of the top's wires by
 obstructions taken from the base's routed top, so a change of the top's
-routing needs the slice ECO to run again, which make's stamps enforce. The
-base testbench does not check `cmd_ready` during a reset (the ECO bench
-does).
+routing needs the slice ECO to run again, which make's stamps enforce.
 
 ## Targets and results
 
@@ -110,6 +108,15 @@ thinnest margins of both revisions. The ECO slice's setup slack fell from
 53.1 to 24.1 ps, on a path from `rst_n` to the status group's clock-gate
 enable, whose logic the drop counter's new cones widened, and its loop slack
 from 205.5 to 82.7 ps, above the 50 ps that the specification reserves.
+
+The slice's power, which has no target, is taken from the slice
+testbench's workload run, which drives one slice as the top's workload frame
+drives its busiest slice. On the final database of release 1.0 it gives an
+estimated 42.87 mW, against 43.11 mW on the protocol run that sign-off used
+before, and 38.6 mW of either is the macros' fakeram figure
+(`runs/slice-workload.rst`).
+`runs/signoff.csv` holds the new power and cycle figures of the slice from
+recorded runs of those checks alone.
 
 The sign-off DRC deck runs on a sample of windows: at the slice on 36 of 162,
 at the top on 171 of 851 (with the slices' own layout in place), and judged no
