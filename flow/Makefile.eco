@@ -39,7 +39,8 @@ synth-eco-slice: $(ECO)/synth/1_synth.v
 # patch, placement and routing on the base's final database
 ECO_SCRIPTS := flow/scripts/eco_slice.tcl flow/scripts/eco_netlist.tcl flow/scripts/eco_patch.py \
 	flow/scripts/eco_top_wires.tcl
-# A detailed route that stops at a pin without access reroutes that pin's net too and runs again.
+# A detailed route that stops at a pin without access (DRT-1231) runs again in a new session of the
+# stage, with that pin's net rerouted too.
 export ECO_ROUTE_ATTEMPTS := 3
 
 $(ECO)/stamps/route.md5: $(ECO)/synth/1_synth.v $(ECO_BASE_FILES) FORCE

@@ -171,8 +171,15 @@ foreach inst $changed {
 }
 elapsed placement
 
-# reroute the touched nets
-dict for {name value} $touched {
+# reroute the touched nets, and those named by DRT-1231 in an earlier session of this stage
+set freed {}
+if {[info exists ::env(ECO_FREED_NETS)]} {
+  foreach name $::env(ECO_FREED_NETS) {
+    find_net $name
+    dict set freed $name 1
+  }
+}
+dict for {name value} [dict merge $touched $freed] {
   set net [$block findNet $name]
   if {$net eq "NULL"} continue
   set wire [$net getWire]
@@ -303,7 +310,8 @@ puts "eco: [llength $obstructions] obstructions from the top's wires, $connectio
 set ruled {}
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
-  if {$rule eq "NULL" || [dict exists $touched [$net getName]]} continue
+  set name [$net getName]
+  if {$rule eq "NULL" || [dict exists $touched $name] || [dict exists $freed $name]} continue
   lappend ruled $net $rule
   $net setNonDefaultRule NULL
 }
@@ -311,14 +319,15 @@ puts "eco: [expr {[llength $ruled] / 2}] kept nets routed under a non-default ru
 
 # detailed route
 # A pin of a kept net can be left without an access point (DRT-1231), since pin access is computed
-# again around the new cells. That net loses its wire too, and the router starts again.
-set freed {}
-for {set attempt 1} {1} {incr attempt} {
-  set log $build/logs/5_2_eco_route_$attempt.log
-  utl::teeFileBegin $log
-  set failed [catch {detailed_route -output_drc $build/reports/5_2_route_drc.rpt -verbose 1} message]
-  utl::teeFileEnd
-  if {!$failed} break
+# again around the new cells. The stage then starts again in a session of its own, in which that
+# net loses its wire too, because a second router run in this session would go on from the failed
+# run's state (run retry-top-2 at the top).
+set attempt [expr {[info exists ::env(ECO_ROUTE_RUN)] ? $::env(ECO_ROUTE_RUN) : 1}]
+set log $build/logs/5_2_eco_route_$attempt.log
+utl::teeFileBegin $log
+set failed [catch {detailed_route -output_drc $build/reports/5_2_route_drc.rpt -verbose 1} message]
+utl::teeFileEnd
+if {$failed} {
   set file [open $log]
   set text [read $file]
   close $file
@@ -328,22 +337,24 @@ for {set attempt 1} {1} {incr attempt} {
   }
   foreach {line pin} $pins {
     set term [$block findITerm $pin]
-    if {$term eq "NULL"} { set term [$block findBTerm $pin] }
+    # The router names a block pin PIN/name.
+    if {$term eq "NULL"} { set term [$block findBTerm [regsub {^PIN/} $pin {}]] }
     if {$term eq "NULL" || [$term getNet] eq "NULL"} {
       error "eco: DRT-1231 names $pin, which is no connected pin"
     }
     set net [$term getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      dict set freed [$net getName] 1
+    # A net without a wire was routed from its guides already, so a new session would fail alike.
+    if {[$net getWire] eq "NULL"} {
+      error "eco: DRT-1231 names $pin of [$net getName], which had no wire to remove"
     }
-    set index [lsearch -exact $ruled $net]
-    if {$index >= 0} {
-      $net setNonDefaultRule [lindex $ruled [expr {$index + 1}]]
-      set ruled [lreplace $ruled $index [expr {$index + 1}]]
-    }
+    dict set freed [$net getName] 1
     puts "eco: $pin has no access point, so [$net getName] is rerouted too"
   }
+  set ::env(ECO_FREED_NETS) [dict keys $freed]
+  set ::env(ECO_ROUTE_RUN) [expr {$attempt + 1}]
+  exec openroad -no_init -no_splash -threads [ord::thread_count] -exit flow/scripts/eco_slice.tcl \
+    >@ stdout 2>@ stderr
+  exit
 }
 foreach {net rule} $ruled {
   $net setNonDefaultRule $rule

@@ -113,6 +113,14 @@ if {![dict size $touched]} {
   exit
 }
 
+# nets named by DRT-1231 in an earlier session of this stage
+set freed [expr {[info exists ::env(TOP_ECO_FREED_NETS)] ? $::env(TOP_ECO_FREED_NETS) : {}}]
+foreach name $freed {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { error "eco: no net $name to reroute" }
+  dict set touched $name $net
+}
+
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -137,17 +145,19 @@ puts "eco: [expr {[llength $ruled] / 2}] kept nets routed under a non-default ru
 
 # detailed route
 # A pin of a kept net can be left without an access point (DRT-1231), since pin access is computed
-# again around the new cells. Those nets lose their wires too, and the router starts again.
-set rerouted [dict size $touched]
-for {set attempt 1} {1} {incr attempt} {
-  set log $build/logs/5_3_eco_route_$attempt.log
-  utl::teeFileBegin $log
-  set failed [catch {
-    detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -droute_end_iter $::env(TOP_ECO_ROUTE_PASSES) \
-      -verbose 1
-  } message]
-  utl::teeFileEnd
-  if {!$failed} break
+# again around the new cells. The stage then starts again in a session of its own, in which those
+# nets lose their wires too. A second router run in this session would go on from the failed run's
+# state, and in run retry-top-2 it kept 7 markers through 20 passes that the written database does
+# not hold.
+set attempt [expr {[info exists ::env(TOP_ECO_ROUTE_RUN)] ? $::env(TOP_ECO_ROUTE_RUN) : 1}]
+set log $build/logs/5_3_eco_route_$attempt.log
+utl::teeFileBegin $log
+set failed [catch {
+  detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -droute_end_iter $::env(TOP_ECO_ROUTE_PASSES) \
+    -verbose 1
+} message]
+utl::teeFileEnd
+if {$failed} {
   set file [open $log]
   set text [read $file]
   close $file
@@ -157,20 +167,26 @@ for {set attempt 1} {1} {incr attempt} {
   }
   foreach {line pin} $pins {
     set term [$block findITerm $pin]
-    if {$term eq "NULL"} { set term [$block findBTerm $pin] }
+    # The router names a block pin PIN/name.
+    if {$term eq "NULL"} { set term [$block findBTerm [regsub {^PIN/} $pin {}]] }
     if {$term eq "NULL" || [$term getNet] eq "NULL"} {
       error "DRT-1231 names $pin, which is no connected pin"
     }
     set net [$term getNet]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr rerouted
+    # A net without a wire was routed from its guides already, so a new session would fail alike.
+    if {[$net getWire] eq "NULL"} {
+      error "DRT-1231 names $pin of [$net getName], which had no wire to remove"
     }
+    lappend freed [$net getName]
     puts "eco: $pin has no access point, so [$net getName] is rerouted too"
   }
+  set ::env(TOP_ECO_FREED_NETS) [lsort -unique $freed]
+  set ::env(TOP_ECO_ROUTE_RUN) [expr {$attempt + 1}]
+  exec openroad -no_init -no_splash -threads [ord::thread_count] -exit flow/scripts/gsu_eco.tcl \
+    >@ stdout 2>@ stderr
+  exit
 }
-puts "eco: $rerouted nets rerouted in $attempt router runs"
+puts "eco: [dict size $touched] nets rerouted in $attempt router runs"
 foreach {net rule} $ruled {
   $net setNonDefaultRule $rule
 }
