@@ -56,9 +56,12 @@ The top's routed-wire stage reroutes only the nets that its repair touched
 ran only on a forced copy of top-route-9 (`runs/top-route.rst`).
 
 Known weaknesses: the top's hold slack (+1.7 ps) and port skew (0.8 ps under
-its limit) are the thinnest margins of both revisions. The retry of both ECO
-stages after a pin without an access point (DRT-1231) has never been needed,
-so it is untested. The slice ECO's route keeps clear of the top's wires by
+its limit) are the thinnest margins of both revisions. No real run of either
+ECO stage has met a pin without an access point (DRT-1231). On planted copies
+both stages now retry in a new session and end with 0 router markers, while a
+retry in the same session had kept the failed run's markers
+(`runs/eco-route-retry.rst`). A block pin named by DRT-1231 has not been
+planted. The slice ECO's route keeps clear of the top's wires by
 obstructions taken from the base's routed top, so a change of the top's
 routing needs the slice ECO to run again, which make's stamps enforce. The
 base testbench does not check `cmd_ready` during a reset (the ECO bench
