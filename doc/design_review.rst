@@ -375,6 +375,8 @@ state, at gate level on the final top netlist and on the RTL.
        the old power-up (``tests/cases/powerup_early_rst_n.patch``) fails 6
        of 100 starts of resets with seed 1. A gate-level build of the final
        netlist with the fixed testbench passed from the same 61 starts.
+       One ``RELEASE=1 make signoff`` of release 1.0.1 from an empty build
+       folder passed every sign-off run and own check.
 
 Protocol models
 ---------------

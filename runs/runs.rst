@@ -293,5 +293,26 @@ are estimates. Hold is at FF where marked.
      - 32,406
      - 5,481
 
+   * - release-1.0.1 slice
+     - b1d91a2
+     - GDS of both revisions from an empty build folder, sign-off PASS under the release bars; DEFs equal slice-route-7 and slice-eco-3
+     - +53.1 / +24.1 (extracted)
+     - 0
+     - +10.4 / +10.5 (FF)
+     - 0
+     - 0 markers, deck pass
+     - 15,553 / 15,610
+     - 2,205 / 2,212
+   * - release-1.0.1 top
+     - b1d91a2
+     - GDS of both revisions from an empty build folder, sign-off PASS under the release bars; DEFs equal top-route-9 and top-eco-1
+     - +8.2 (extracted)
+     - 0
+     - +1.7 (FF)
+     - 0
+     - 0 markers, deck pass
+     - 32,406
+     - 5,481
+
 Cells exclude taps and endcaps (2,172 in the slice, 4,499 in the top) and,
 for the top, the four slices and the SRAMs.

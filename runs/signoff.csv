@@ -11,7 +11,7 @@ gsu,exceptions,24
 gsu,hold_slack_ns,0.00174
 gsu,max_delays_ns,6
 gsu,period_ns,1
-gsu,power_mw,206.067
+gsu,power_mw,205.076
 gsu,setup_slack_ns,0.008199
 gsu,smoothing_rate_per_divider_share,1
 gsu,synth_cells,26959
@@ -29,7 +29,7 @@ gsu_eco,exceptions,24
 gsu_eco,hold_slack_ns,0.00174
 gsu_eco,max_delays_ns,6
 gsu_eco,period_ns,1
-gsu_eco,power_mw,206.07
+gsu_eco,power_mw,205.094
 gsu_eco,setup_slack_ns,0.008199
 gsu_eco,smoothing_rate_per_divider_share,1
 gsu_eco,synth_cells,26959
@@ -56,7 +56,7 @@ gsu_slice_eco,excepted_endpoints,0
 gsu_slice_eco,exceptions,6
 gsu_slice_eco,hold_slack_ns,0.010501
 gsu_slice_eco,period_ns,1
-gsu_slice_eco,power_mw,43.1145
+gsu_slice_eco,power_mw,42.8706
 gsu_slice_eco,setup_slack_ns,0.024135
 gsu_slice_eco,synth_cells,13103
 gsu_slice_eco,timed_endpoints,17019

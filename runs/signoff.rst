@@ -96,3 +96,81 @@ ended with::
 The checkout was not emptied between the base's build at commit db2b724 and
 this run, so the base's databases come from the earlier ``make signoff`` of
 the same checkout, and the ECO revision from ``make views-eco-top`` in it.
+
+Release 1.0.1
+-------------
+
+A new checkout of commit b1d91a2 with an empty build folder ran
+``RELEASE=1 make signoff`` once. It built both levels of both revisions
+from RTL to GDS, ran the four sign-off runs under the release bars and
+every own check, and took 195 minutes::
+
+    SIGNOFF PASS gsu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS gsu_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS gsu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS gsu_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    failed steps: none
+    31 passed, 0 failed
+
+Its final DEFs equal release 1.0's at every level and revision, so every
+timing, drop and area figure of the table above stands. The power figures
+changed, because the slice's power now comes from its workload run, and
+the top counts each slice at its own run's figure. ``signoff run --only
+power --record`` on the same build then wrote the three power rows of
+``runs/signoff.csv`` that had changed (the slice's was recorded before the
+run, at the same value). ``make handoff`` passed in the same checkout with 52
+files.
+
+.. list-table:: Power at TT on the workload runs (mW, estimates on the fakeram models)
+   :header-rows: 1
+
+   * - Part
+     - ``gsu_slice``
+     - ``gsu_slice_eco``
+     - ``gsu``
+     - ``gsu_eco``
+   * - total
+     - 42.87
+     - 42.87
+     - 205.08
+     - 205.09
+   * - internal
+     - 24.55
+     - 24.55
+     - 21.33
+     - 21.33
+   * - switching
+     - 1.22
+     - 1.22
+     - 2.54
+     - 2.54
+   * - leakage
+     - 1.10
+     - 1.10
+     - 0.94
+     - 0.94
+   * - clock
+     - 2.02
+     - 2.02
+     - 4.21
+     - 4.21
+   * - sequential
+     - 1.46
+     - 1.46
+     - 1.84
+     - 1.84
+   * - combinational
+     - 0.80
+     - 0.81
+     - 1.79
+     - 1.79
+   * - macro
+     - 38.58
+     - 38.58
+     - 197.24
+     - 197.25
+
+The top's macro figure holds the four slices at their own runs' totals and
+the top's six SRAMs. Release 1.0's breakdown, on the slice's protocol run,
+was 43.11 mW at the slice (macro 38.60, clock 2.07, sequential 1.52,
+combinational 0.92, leakage 1.10) and 206.07 mW at the top (macro 198.23).

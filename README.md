@@ -17,21 +17,29 @@ integration notes in `doc/integration.rst`.
 
 ## Status
 
-Release 1.0 is commit 58d52a5. `RELEASE=1 make signoff` in a clean checkout
-of that commit gave SIGNOFF PASS for all four configurations
+Release 1.0.1 is commit b1d91a2. One `RELEASE=1 make signoff` in a clean
+checkout of that commit with an empty build folder built both levels of both
+revisions from RTL to GDS and gave SIGNOFF PASS for all four configurations
 (`signoff/gsu_slice.toml`, `gsu_slice_eco.toml`, `gsu.toml`, `gsu_eco.toml`)
 under the release bars, and every own check of both revisions passed
-(`runs/signoff.rst`). `signoff/pending` is empty.
+(31 steps, 195 minutes, `runs/signoff.rst`). `make handoff` then passed in
+the same checkout (52 files, with the lockstep logs of both revisions).
+`signoff/pending` is empty. The figures below, `runs/signoff.csv` and the
+layout pictures come from that run. Its final layouts are the same, DEF for
+DEF, as release 1.0's at every level and revision (`runs/build-repeat.rst`).
 
-That checkout had built the base from RTL to GDS with `make signoff` at
-commit db2b724 (runs slice-route-7 and top-route-9) and the ECO revision with
-`make views-eco-top` at commit adc7f91 (runs slice-eco-3 and top-eco-1); the
-later commits change no input of those stages, so the release run found
-every stage up to date and ran the sign-off and own checks. The whole of both
-revisions has therefore been built by make in one checkout that started
-empty, but not by a single `make signoff` from an empty build folder.
-`make handoff` then passed in the same checkout (52 files, with the lockstep
-logs of both revisions).
+The later commits on main change records and the retry of both ECO route
+stages after a pin without an access point (DRT-1231), which no build has
+needed. Every stage that this change sends back to run was run again in the
+working build and gave the release run's DEFs and slice views byte for byte.
+
+Release 1.0 is commit 58d52a5. It passed sign-off in a checkout that had
+been built by three make invocations, but one `make signoff` of it from an
+empty build folder failed gate-level simulation of the top's resets test
+from one random start (design review R1). The test raised `rst_n` at
+power-up after one `pclk` edge of the APB reset, against the specification's
+power-up rule, and the core took the request level's power-up value as a
+command. No RTL changed for release 1.0.1.
 
 The ECO revision (the replacement of small entries, `eco/`) is a script on
 the base's final databases. At the slice it adds 117 cells, removes 94 and
@@ -46,40 +54,54 @@ RTL freeze is declared at commit f05bcdf. One RTL change followed it, with a
 measurement as its reason: the point queue went from 8 to 16 entries (commit
 db2b724), because the occupancy runs charged every lost cycle to empty beats
 while six of the eight entries were held by beats in flight (issue rate
-0.8169 at 60% occupancy against a bound of 1.0; 0.9593 with 16 entries). The
-testbench changed once after the freeze (commit 7373963): at power-up it
-raised `rst_n` before `presetn` had been low for 4 `pclk` cycles, which the
-specification forbids.
+0.8169 at 60% occupancy against a bound of 1.0; 0.9593 with 16 entries).
 
-After release 1.0 the top testbench changed twice more, with no change to the
-RTL (design review R1). The resets test had kept a power-up of its own
-that raised `rst_n` after one `pclk` edge, and gate-level runs of the final
-top netlist from 5 of 61 random starts took a random command. It now raises
-`rst_n` at the first `clk` edge that the rule allows (commit 5b00dfb). The
-top's assertions do not wait for a first reset, so the testbench holds them
-off until a core reset has acted (commit 3d02223). `make powerup-starts` runs
-the resets and last tests of both revisions from 100 random starts each.
+The testbenches changed after the freeze, each time for a failing or missing
+test, with no change to the RTL:
+
+| Commit | Change |
+|---|---|
+| 7373963 | the top's `power_up()` raises `rst_n` only after `presetn` has been low for 4 `pclk` cycles |
+| 5b00dfb | the top's resets test, which kept its own power-up, raises `rst_n` at the first `clk` edge after `presetn` has been low at 4 rising `pclk` edges, the rule's boundary (R1) |
+| 3d02223 | the top testbench holds assertions off until a core reset has acted, since from a random start the core runs on random state for two cycles (R1) |
+| f611a66 | the base slice testbench checks that `cmd_ready` is low in reset, as the ECO testbench did |
+| f7c90e8, be5ae4d | the slice testbench's `workload` test, one slice's share of the top's workload frame, is sign-off's power run at the slice; `latency` and `stale` share one run, so the bench keeps twelve |
+
+`make powerup-starts` and `make powerup-starts-eco` run the top's resets and
+last tests on the RTL from 100 random starts each, and
+`make powerup-starts-bad` shows that the old power-up fails from 6 of them.
 
 The top's routed-wire stage reroutes only the nets that its repair touched
-(commit 55aee96). Neither revision's top needed a repair, so its repair path
-ran only on a forced copy of top-route-9 (`runs/top-route.rst`).
+(commit 55aee96). Neither revision's top needed a repair in any build on this
+machine, so its repair path ran only on forced copies of top-route-9
+(`runs/top-route.rst`, `runs/eco-route-retry.rst`).
 
-Known weaknesses: the top's hold slack (+1.7 ps) and port skew (0.8 ps under
-its limit) are the thinnest margins of both revisions. No real run of either
-ECO stage has met a pin without an access point (DRT-1231). On planted copies
-both stages now retry in a new session and end with 0 router markers, while a
-retry in the same session had kept the failed run's markers
-(`runs/eco-route-retry.rst`). A block pin named by DRT-1231 has not been
-planted. The slice ECO's route keeps clear of the top's wires by
-obstructions taken from the base's routed top, so a change of the top's
-routing needs the slice ECO to run again, which make's stamps enforce.
+Known weaknesses:
+
+- The top's hold slack (+1.7 ps) and port skew (0.8 ps under its limit) are
+  the thinnest margins of both revisions.
+- One `make signoff` of release 1.0 on another machine of this kind gave a
+  top that differed from global route on (setup +5.6 ps and hold +0.9 ps at
+  sign-off, 35 hold buffers in the routed-wire stage). Three builds on this
+  machine agree DEF for DEF, so the cause was not found. The stage databases
+  from global route on differ between builds in the numbering of pin-access
+  patterns, which `pin_access` writes in thread order, and in nothing else
+  that was compared (`runs/build-repeat.rst`).
+- No real run of either ECO stage has met DRT-1231. On planted copies both
+  stages retry in a new session and end with 0 router markers, while a retry
+  in the same session had kept the failed run's markers
+  (`runs/eco-route-retry.rst`). A block pin named by DRT-1231 has not been
+  planted.
+- The slice ECO's route keeps clear of the top's wires by obstructions taken
+  from the base's routed top, so a change of the top's routing needs the
+  slice ECO to run again, which make's stamps enforce.
 
 ## Targets and results
 
-Base figures come from runs slice-route-7 and top-route-9 of the clean
-checkout at commit db2b724, ECO figures from runs slice-eco-3 and top-eco-1
-(sign-off and flow reports), and the rates from `scripts/rate.sh` at commit
-db2b724. Every timing, power and drop figure rests on the fakeram models, and
+Figures come from the release 1.0.1 run at commit b1d91a2 (sign-off and
+flow reports), whose layouts equal runs slice-route-7, top-route-9,
+slice-eco-3 and top-eco-1, and the rates from `scripts/rate.sh` in the same
+run. Every timing, power and drop figure rests on the fakeram models, and
 the top's on the slice's views, so all are estimates. `runs/runs.rst` lists
 every run and `runs/signoff.csv` holds the sign-off figures.
 
@@ -103,6 +125,7 @@ every run and `runs/signoff.csv` holds the sign-off figures.
 | issue rate at 75, 60, 50% occupancy (no target) | | | | 0.9941, 0.9593, 0.8740 | |
 | testbench coverage, lines and branches | >= 90% | 100%, 100% | 100%, 99.1% | 100%, 99.4% | 100%, 99.2% |
 | mutants, all and control | >= 85%, >= 70% | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 |
+| power, TT, workload runs (no target) | | 42.87 mW | 42.87 mW | 205.08 mW | 205.09 mW |
 
 The top's own cells are over the plan's 15,000, within the specification's
 ceiling of 30,000 at synthesis. The gather FIFOs and the blend take most of
@@ -112,14 +135,12 @@ thinnest margins of both revisions. The ECO slice's setup slack fell from
 enable, whose logic the drop counter's new cones widened, and its loop slack
 from 205.5 to 82.7 ps, above the 50 ps that the specification reserves.
 
-The slice's power, which has no target, is taken from the slice
-testbench's workload run, which drives one slice as the top's workload frame
-drives its busiest slice. On the final database of release 1.0 it gives an
-estimated 42.87 mW, against 43.11 mW on the protocol run that sign-off used
-before, and 38.6 mW of either is the macros' fakeram figure
-(`runs/slice-workload.rst`).
-`runs/signoff.csv` holds the new power and cycle figures of the slice from
-recorded runs of those checks alone.
+Power has no target. The slice's is taken from the slice testbench's
+workload run, which drives one slice as the top's workload frame drives its
+busiest slice, and the top counts each slice at that figure. The macros'
+fakeram figure is 38.58 mW of each slice's 42.87 mW and 197.24 mW of the
+top's 205.08 mW (`runs/signoff.rst`, `runs/slice-workload.rst`). The protocol
+run that sign-off used before gave 43.11 mW at the slice.
 
 The sign-off DRC deck runs on a sample of windows: at the slice on 36 of 162,
 at the top on 171 of 851 (with the slices' own layout in place), and judged no
@@ -138,15 +159,15 @@ mutants alive (the top's skid mutant is numbered 20 there).
 These scripts cover what `signoff` does not measure. Each has a planted-fault
 target that must fail (`make ...-bad`), and each was seen to fail there.
 
-| Check | Command | Result, base (slice-route-7, top-route-9) | Result, ECO (slice-eco-3, top-eco-1) |
+| Check | Command | Result, base (release 1.0.1 run) | Result, ECO (release 1.0.1 run) |
 |---|---|---|---|
 | scan shift through every chain | `make scan-slice-check scan-top-check`, `make scan-slice-check-eco scan-top-check-eco` | pass: 4 slice chains of 625 and 626 flops; 21 top chains on the final database | pass: 4 slice chains of 627 and 628 flops with the ECO stitch list; 21 top chains |
 | no control output unknown after reset, four-state, Icarus | `make reset-slice-check reset-top-check`, `make reset-slice-check-eco reset-top-check-eco` | pass at both levels on the synthesized netlists | pass at both levels |
-| flat timing of both levels, every mode at SS and FF | `make flat-timing`, `make flat-timing-eco` | pass at commit 5b9daf9: setup +8.2 ps SS and hold +1.7 ps FF in the top, hold +11.6 ps FF in the slices, crossings hold +5.2 ps FF | pass: setup +8.2 ps SS and hold +1.7 ps FF in the top, setup +47.1 ps SS and hold +11.7 ps FF in the slices, crossings hold +4.9 ps FF |
+| flat timing of both levels, every mode at SS and FF | `make flat-timing`, `make flat-timing-eco` | pass: setup +8.2 ps SS and hold +1.7 ps FF in the top, setup +54.6 ps SS and hold +11.6 ps FF in the slices, crossings hold +5.2 ps FF | pass: setup +8.2 ps SS and hold +1.7 ps FF in the top, setup +47.1 ps SS and hold +11.7 ps FF in the slices, crossings hold +4.9 ps FF |
 | SLVT share, sum of drops, free M6 tracks of the abstract; for the ECO also the sum of cells added, removed and resized | `make check-targets`, `make check-targets-eco` | pass: 25.4% and 20.3%, 2.17% summed, 463 tracks | pass: 25.5% and 20.3%, 2.17% summed, 463 tracks; 212 cells changed in the slice against 250, 0 at the top against 50 |
 | floorplan targets: outline, aspect ratio within 1% of 2:1, utilization 53% within 0.2 points, macros, pins, scan | `make check-floorplan`, `make check-floorplan-final` | pass: 52.96% outline utilization, 52.97% on the final database | |
 | front-end rate at 100, 75, 60 and 50% occupancy, its lost cycles by cause | `make rate` | pass: every cycle of each pass charged to a cause, issue rates 0.9977, 0.9941, 0.9593, 0.8740 | |
-| the top testbench on the RTL from random state: resets with seeds 1 and 2 (test mode) and last, 100 starts each | `make powerup-starts`, `make powerup-starts-eco` | pass at commit a578bff: 300 of 300 runs | pass at commit a578bff: 300 of 300 runs |
+| the top testbench on the RTL from random state: resets with seeds 1 and 2 (test mode) and last, 100 starts each | `make powerup-starts`, `make powerup-starts-eco` | pass: 300 of 300 runs; the old power-up fails 6 of 300 | pass: 300 of 300 runs |
 | each new flop reaches `clk` through buffers alone, with no clock gate | `make eco-clock-leaves` | | pass: 7 of 7 flops, through 7 buffers |
 | each new flop on one chain of the ECO stitch list, with its SE on `scan_en` and its clock on the leaf of the spare that it took | `make eco-chain-check` | | pass: 7 of 7 |
 | supply wiring and supply pins equal to the base's | `make eco-grid-check` | | pass: 32,452 shapes and 32 pins in the slice, 59,527 shapes and 134 pins in the top |
