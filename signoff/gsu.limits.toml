@@ -12,6 +12,7 @@ top_supply_layer = "M7"           # M8 and above belong to the chip
 
 [power]
 macro_mw = { fakeram_256x64 = 2.0, fakeram7_256x32 = 1.2 }
+workload = "test=workload"           # the workload frame: one CLEAR, both passes
 
 # clocks by mode
 [[timing.clock]]
@@ -84,3 +85,10 @@ min = 0.97
 figure = "smoothing_rate_per_divider_share"
 value = "bench_smoothing_rate * 6 / bench_dividers"
 min = 0.97
+
+# Release 1.1 gates each macro's clock. Release 1.0.1 drew 205.08 mW on this workload: four slices
+# of 42.87 mW and 33.60 mW of the top's own, 25.76 mW of that in its six macros, whose clock pins
+# take 16.1 mW in every cycle. The limit is four slices at their limit and the top's own less a fifth.
+[[goal]]
+figure = "power_mw"
+max = 131.0

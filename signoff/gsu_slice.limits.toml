@@ -13,6 +13,7 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw = { fakeram_256x64 = 2.0 }
+workload = "test=workload,seed=13"   # one slice's share of the top's workload frame
 
 [[timing.clock]]
 name = ["clk"]
@@ -32,3 +33,12 @@ uncertainty_ns = [0.008, 0.030]
 [[goal]]
 figure = "die_area_um2"
 max = 15200
+
+# Release 1.1 gates each macro's clock. Release 1.0.1 drew 42.87 mW in this workload, 38.58 mW of it
+# in the macros: 2.0 mW each added by estimate, and 2.69 mW each of clock-pin energy in every cycle
+# (21.5 mW in all). The run's accesses (a read and at most one write-back for each ACC, two reads for
+# each QRY, eight macros in each cycle of the CLEAR) clock a macro in about 5% of its cycles. The
+# limit leaves the clock pins about a fifth of their cycles, for a gate enable wider than the access.
+[[goal]]
+figure = "power_mw"
+max = 26.0
