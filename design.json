@@ -2,6 +2,7 @@
   "top": "gsu",
   "files": [
     "rtl/common/gsu_pkg.sv",
+    "rtl/common/gsu_clock_gate.sv",
     "rtl/common/gsu_reset_sync.sv",
     "rtl/common/gsu_skid.sv",
     "rtl/common/gsu_sram_256x32.sv",

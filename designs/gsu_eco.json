@@ -2,6 +2,7 @@
   "top": "gsu",
   "files": [
     "build/eco/rtl/common/gsu_pkg.sv",
+    "build/eco/rtl/common/gsu_clock_gate.sv",
     "build/eco/rtl/common/gsu_reset_sync.sv",
     "build/eco/rtl/common/gsu_skid.sv",
     "build/eco/rtl/common/gsu_sram_256x32.sv",

@@ -2,6 +2,7 @@
   "top": "gsu_slice",
   "files": [
     "rtl/common/gsu_pkg.sv",
+    "rtl/common/gsu_clock_gate.sv",
     "rtl/common/gsu_sram_256x64.sv",
     "rtl/slice/gsu_slice_cmd_fifo.sv",
     "rtl/slice/gsu_slice_accum.sv",

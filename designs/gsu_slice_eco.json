@@ -2,6 +2,7 @@
   "top": "gsu_slice",
   "files": [
     "build/eco/rtl/common/gsu_pkg.sv",
+    "build/eco/rtl/common/gsu_clock_gate.sv",
     "build/eco/rtl/common/gsu_sram_256x64.sv",
     "build/eco/rtl/slice/gsu_slice_cmd_fifo.sv",
     "build/eco/rtl/slice/gsu_slice_accum.sv",

@@ -13,9 +13,9 @@ module gsu_slice
   // verilator lint_off UNUSEDSIGNAL
   // the scan chains are stitched in layout, which connects these inputs
   input  logic        test_mode,
-  input  logic        scan_en,
   input  logic [3:0]  scan_in,
   // verilator lint_on UNUSEDSIGNAL
+  input  logic        scan_en,
   output logic [3:0]  scan_out,
   input  logic        cmd_valid,
   output logic        cmd_ready,
@@ -193,76 +193,124 @@ module gsu_slice
     .mem_wdata          (mem_wdata[1])
   );
 
+  // macro clock enables
+  // They are taken from the FIFO head, the write buffer and the CLR state, and cover every access
+  // that the head can start, whether it issues or waits.
+  logic            head_acc;
+  logic            head_qry;
+  logic            clear_ahead;
+  logic [1:0][3:0] clock_enable;
+
+  assign head_acc = head_valid && head_op == OP_ACC;
+  assign head_qry = head_valid && head_op == OP_QRY;
+  assign clear_ahead = clearing || (head_valid && head_op == OP_CLR);
+
+  for (genvar b = 0; b < 2; b++) begin : gen_enable_bank
+    for (genvar m = 0; m < 4; m++) begin : gen_enable_macro
+      localparam logic [2:0] MACRO = {1'(b), 2'(m)};
+
+      assign clock_enable[b][m] = clear_ahead
+        || (head_acc && {head.z[3], head.y[4], head.x[4]} == MACRO)
+        || (head_qry && {head.qy[1], head.qx[1]} == 2'(m))
+        || (write_valid[0] && write_macro[0] == MACRO)
+        || (write_valid[1] && write_macro[1] == MACRO);
+    end
+  end
+
   gsu_sram_256x64 u_bank0_mem0 (
-    .clk   (clk),
-    .ce    (mem_ce[0][0]),
-    .we    (mem_we[0][0]),
-    .addr  (mem_address[0][0]),
-    .wdata (mem_wdata[0][0]),
-    .rdata (mem_rdata[0])
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .clock_enable (clock_enable[0][0]),
+    .ce           (mem_ce[0][0]),
+    .we           (mem_we[0][0]),
+    .addr         (mem_address[0][0]),
+    .wdata        (mem_wdata[0][0]),
+    .rdata        (mem_rdata[0])
   );
 
   gsu_sram_256x64 u_bank0_mem1 (
-    .clk   (clk),
-    .ce    (mem_ce[0][1]),
-    .we    (mem_we[0][1]),
-    .addr  (mem_address[0][1]),
-    .wdata (mem_wdata[0][1]),
-    .rdata (mem_rdata[1])
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .clock_enable (clock_enable[0][1]),
+    .ce           (mem_ce[0][1]),
+    .we           (mem_we[0][1]),
+    .addr         (mem_address[0][1]),
+    .wdata        (mem_wdata[0][1]),
+    .rdata        (mem_rdata[1])
   );
 
   gsu_sram_256x64 u_bank0_mem2 (
-    .clk   (clk),
-    .ce    (mem_ce[0][2]),
-    .we    (mem_we[0][2]),
-    .addr  (mem_address[0][2]),
-    .wdata (mem_wdata[0][2]),
-    .rdata (mem_rdata[2])
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .clock_enable (clock_enable[0][2]),
+    .ce           (mem_ce[0][2]),
+    .we           (mem_we[0][2]),
+    .addr         (mem_address[0][2]),
+    .wdata        (mem_wdata[0][2]),
+    .rdata        (mem_rdata[2])
   );
 
   gsu_sram_256x64 u_bank0_mem3 (
-    .clk   (clk),
-    .ce    (mem_ce[0][3]),
-    .we    (mem_we[0][3]),
-    .addr  (mem_address[0][3]),
-    .wdata (mem_wdata[0][3]),
-    .rdata (mem_rdata[3])
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .clock_enable (clock_enable[0][3]),
+    .ce           (mem_ce[0][3]),
+    .we           (mem_we[0][3]),
+    .addr         (mem_address[0][3]),
+    .wdata        (mem_wdata[0][3]),
+    .rdata        (mem_rdata[3])
   );
 
   gsu_sram_256x64 u_bank1_mem0 (
-    .clk   (clk),
-    .ce    (mem_ce[1][0]),
-    .we    (mem_we[1][0]),
-    .addr  (mem_address[1][0]),
-    .wdata (mem_wdata[1][0]),
-    .rdata (mem_rdata[4])
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .clock_enable (clock_enable[1][0]),
+    .ce           (mem_ce[1][0]),
+    .we           (mem_we[1][0]),
+    .addr         (mem_address[1][0]),
+    .wdata        (mem_wdata[1][0]),
+    .rdata        (mem_rdata[4])
   );
 
   gsu_sram_256x64 u_bank1_mem1 (
-    .clk   (clk),
-    .ce    (mem_ce[1][1]),
-    .we    (mem_we[1][1]),
-    .addr  (mem_address[1][1]),
-    .wdata (mem_wdata[1][1]),
-    .rdata (mem_rdata[5])
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .clock_enable (clock_enable[1][1]),
+    .ce           (mem_ce[1][1]),
+    .we           (mem_we[1][1]),
+    .addr         (mem_address[1][1]),
+    .wdata        (mem_wdata[1][1]),
+    .rdata        (mem_rdata[5])
   );
 
   gsu_sram_256x64 u_bank1_mem2 (
-    .clk   (clk),
-    .ce    (mem_ce[1][2]),
-    .we    (mem_we[1][2]),
-    .addr  (mem_address[1][2]),
-    .wdata (mem_wdata[1][2]),
-    .rdata (mem_rdata[6])
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .clock_enable (clock_enable[1][2]),
+    .ce           (mem_ce[1][2]),
+    .we           (mem_we[1][2]),
+    .addr         (mem_address[1][2]),
+    .wdata        (mem_wdata[1][2]),
+    .rdata        (mem_rdata[6])
   );
 
   gsu_sram_256x64 u_bank1_mem3 (
-    .clk   (clk),
-    .ce    (mem_ce[1][3]),
-    .we    (mem_we[1][3]),
-    .addr  (mem_address[1][3]),
-    .wdata (mem_wdata[1][3]),
-    .rdata (mem_rdata[7])
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .clock_enable (clock_enable[1][3]),
+    .ce           (mem_ce[1][3]),
+    .we           (mem_we[1][3]),
+    .addr         (mem_address[1][3]),
+    .wdata        (mem_wdata[1][3]),
+    .rdata        (mem_rdata[7])
   );
 
 endmodule

@@ -207,6 +207,7 @@ module gsu
   gsu_frontend u_frontend (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .pix_valid      (pix_valid),
     .pix_ready      (pix_ready),
     .pix_data       (pix_data),

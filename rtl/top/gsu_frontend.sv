@@ -1,6 +1,7 @@
 module gsu_frontend (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        pix_valid,
   output logic        pix_ready,
   input  logic [63:0] pix_data,
@@ -169,6 +170,7 @@ module gsu_frontend (
   gsu_linebuf u_lines (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .frame_start     (frame_start),
     .words_last      (words_last),
     .rows_last       (rows_last),
@@ -186,6 +188,7 @@ module gsu_frontend (
   logic        reserve;
   logic        lookup_pending;
   logic        lookup_valid;
+  logic        lookup_request;
   logic [7:0]  lookup_patch;
   logic        beat_valid;
   logic        beat_end;
@@ -214,6 +217,7 @@ module gsu_frontend (
     .reserve        (reserve),
     .lookup_pending (lookup_pending),
     .lookup_valid   (lookup_valid),
+    .lookup_request (lookup_request),
     .lookup_patch   (lookup_patch),
     .beat_valid     (beat_valid),
     .beat_end       (beat_end),
@@ -233,12 +237,14 @@ module gsu_frontend (
   gsu_patch_table u_table (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .window_clear   (window_clear),
     .patch_valid    (patch_beat_valid),
     .patch_ready    (patch_beat_ready),
     .patch_data     (patch_beat),
     .lookup_pending (lookup_pending),
     .lookup_valid   (lookup_valid),
+    .lookup_request (lookup_request),
     .lookup_patch   (lookup_patch),
     .lookup_low     (lookup_low),
     .lookup_high    (lookup_high),

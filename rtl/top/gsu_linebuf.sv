@@ -1,6 +1,7 @@
 module gsu_linebuf (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        frame_start,
   input  logic [7:0]  words_last,
   input  logic [10:0] rows_last,
@@ -146,40 +147,59 @@ module gsu_linebuf (
     assign buffer_address[b] = write_enable[b] ? write_word : request_word;
   end
 
+  // clock enables from registers, wider than the writes by write_allowed
+  logic [3:0] clock_enable;
+
+  for (genvar b = 0; b < 4; b++) begin : g_clock_enable
+    assign clock_enable[b] = request_enable[b] || (occ_valid && !write_done && write_row[1:0] == b);
+  end
+
   gsu_sram_256x32 u_linebuf0 (
-    .clk   (clk),
-    .ce    (buffer_enable[0]),
-    .we    (write_enable[0]),
-    .addr  (buffer_address[0]),
-    .wdata (occ_data),
-    .rdata (read_data[0])
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .clock_enable (clock_enable[0]),
+    .ce           (buffer_enable[0]),
+    .we           (write_enable[0]),
+    .addr         (buffer_address[0]),
+    .wdata        (occ_data),
+    .rdata        (read_data[0])
   );
 
   gsu_sram_256x32 u_linebuf1 (
-    .clk   (clk),
-    .ce    (buffer_enable[1]),
-    .we    (write_enable[1]),
-    .addr  (buffer_address[1]),
-    .wdata (occ_data),
-    .rdata (read_data[1])
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .clock_enable (clock_enable[1]),
+    .ce           (buffer_enable[1]),
+    .we           (write_enable[1]),
+    .addr         (buffer_address[1]),
+    .wdata        (occ_data),
+    .rdata        (read_data[1])
   );
 
   gsu_sram_256x32 u_linebuf2 (
-    .clk   (clk),
-    .ce    (buffer_enable[2]),
-    .we    (write_enable[2]),
-    .addr  (buffer_address[2]),
-    .wdata (occ_data),
-    .rdata (read_data[2])
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .clock_enable (clock_enable[2]),
+    .ce           (buffer_enable[2]),
+    .we           (write_enable[2]),
+    .addr         (buffer_address[2]),
+    .wdata        (occ_data),
+    .rdata        (read_data[2])
   );
 
   gsu_sram_256x32 u_linebuf3 (
-    .clk   (clk),
-    .ce    (buffer_enable[3]),
-    .we    (write_enable[3]),
-    .addr  (buffer_address[3]),
-    .wdata (occ_data),
-    .rdata (read_data[3])
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .clock_enable (clock_enable[3]),
+    .ce           (buffer_enable[3]),
+    .we           (write_enable[3]),
+    .addr         (buffer_address[3]),
+    .wdata        (occ_data),
+    .rdata        (read_data[3])
   );
 
   assert property (@(posedge clk) disable iff (!rst_n) (write_enable & request_enable) == 4'd0);

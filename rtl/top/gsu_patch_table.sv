@@ -1,12 +1,14 @@
 module gsu_patch_table (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        window_clear,
   input  logic        patch_valid,
   output logic        patch_ready,
   input  logic [63:0] patch_data,
   input  logic        lookup_pending,
   input  logic        lookup_valid,
+  input  logic        lookup_request,
   input  logic [7:0]  lookup_patch,
   output logic [63:0] lookup_low,
   output logic [63:0] lookup_high,
@@ -51,22 +53,33 @@ module gsu_patch_table (
   assign table_enable = write || lookup_valid;
   assign table_address = lookup_pending ? lookup_patch : low_beat[7:0];
 
+  // clock enable from registers, wider than the access by the take and the record compare
+  logic clock_enable;
+
+  assign clock_enable = lookup_request || (patch_valid && second);
+
   gsu_sram_256x64 u_patch_lo (
-    .clk   (clk),
-    .ce    (table_enable),
-    .we    (write),
-    .addr  (table_address),
-    .wdata (low_beat),
-    .rdata (lookup_low)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .clock_enable (clock_enable),
+    .ce           (table_enable),
+    .we           (write),
+    .addr         (table_address),
+    .wdata        (low_beat),
+    .rdata        (lookup_low)
   );
 
   gsu_sram_256x64 u_patch_hi (
-    .clk   (clk),
-    .ce    (table_enable),
-    .we    (write),
-    .addr  (table_address),
-    .wdata (patch_data),
-    .rdata (lookup_high)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .clock_enable (clock_enable),
+    .ce           (table_enable),
+    .we           (write),
+    .addr         (table_address),
+    .wdata        (patch_data),
+    .rdata        (lookup_high)
   );
 
 endmodule

@@ -18,6 +18,7 @@ module gsu_upsampler (
   output logic        reserve,
   output logic        lookup_pending,
   output logic        lookup_valid,
+  output logic        lookup_request,
   output logic [7:0]  lookup_patch,
   output logic        beat_valid,
   output logic        beat_end,
@@ -228,6 +229,7 @@ module gsu_upsampler (
   // patch writes wait for any beat that may read the table, which keeps take off their path
   assign lookup_pending = pix_valid && window_valid;
   assign lookup_valid = take && occupied[1][1];
+  assign lookup_request = lookup_pending && occupied[1][1];
   assign lookup_patch = window[1][1][7:0];
 
 endmodule
