@@ -5,9 +5,10 @@ module gsu_clock_gate (
   output logic gated_clk
 );
 
-  // the x5 gate drives a macro clock pin of 25 fF within the clock slew limit at SS
+  // A macro clock pin is 25 fF. The x8 SLVT gate drives it in 27 ps at SS, where an x5 RVT gate
+  // took 67 ps and put the macros 50 ps behind their window (run slice-gate-1).
   (* keep *)
-  ICGx5_ASAP7_75t_R u_cell (
+  ICGx8DC_ASAP7_75t_SL u_cell (
     .CLK  (clk),
     .ENA  (enable),
     .SE   (scan_en),
