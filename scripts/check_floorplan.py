@@ -1,6 +1,7 @@
 # usage: make check-floorplan (CHECK_DB and the SLICE_* settings of flow/Makefile.flow in the environment)
 
 import os
+import re
 import sys
 import tomllib
 
@@ -21,6 +22,9 @@ CHANNEL_UM = 10.0
 MACRO = "fakeram_256x64"
 MACROS = 8
 BAND_SHARE = 1.0 / 3.0
+# An ICGx1 gives some 357 ps of slew on a macro clock pin at SS, so x5 is the weakest allowed.
+GATE_STRENGTH = 5
+GATE_DISTANCE_UM = 5.0
 CHAINS = 4
 
 results = []
@@ -236,6 +240,32 @@ free = [y for y in tracks if y <= die.yMin() + band * dbu
         and not any(low - clearance < y < high + clearance for low, high in straps)]
 check("free M6 tracks", len(free) >= BAND_SHARE * len(tracks),
       f"{len(free)} free tracks in the band of {len(tracks)} M6 tracks, at least {len(tracks) * BAND_SHARE:.0f} needed")
+
+# macro clock gates
+# Each macro's clock comes from a gate of its own, beside the pin, in the channel that the pin faces.
+for inst in block.getInsts():
+    if inst.getMaster().getName() != MACRO:
+        continue
+    name = inst.getName()
+    pin = inst.findITerm("clk")
+    net = pin.getNet()
+    gate = driver(net) if net else None
+    cell = gate.getInst().getMaster().getName() if isinstance(gate, odb.dbITerm) else ""
+    strength = re.match(r"ICGx(\d+)", cell)
+    if not strength or int(strength.group(1)) < GATE_STRENGTH:
+        check(f"macro {name} clock gate", False, f"clock pin driven by {cell or 'no cell'}, ICGx{GATE_STRENGTH} or stronger expected")
+        continue
+    loads = [iterm for iterm in net.getITerms() if iterm != gate]
+    pin_box = pin.getBBox()
+    gate_box = gate.getBBox()
+    distance = um(abs((pin_box.xMin() + pin_box.xMax()) - (gate_box.xMin() + gate_box.xMax())) // 2
+                  + abs((pin_box.yMin() + pin_box.yMax()) - (gate_box.yMin() + gate_box.yMax())) // 2)
+    macro_box = inst.getBBox()
+    gate_inst = gate.getInst().getBBox()
+    facing = gate_inst.xMin() >= macro_box.xMax() if pin_box.xMax() == macro_box.xMax() else gate_inst.xMax() <= macro_box.xMin()
+    check(f"macro {name} clock gate", len(loads) == 1 and distance <= GATE_DISTANCE_UM and facing,
+          f"{cell} {gate.getInst().getName()}, {len(loads)} loads, {distance:.2f} um from the pin, "
+          f"{'in' if facing else 'outside'} the channel")
 
 # scan
 plain = [inst.getName() for inst in block.getInsts() if inst.getMaster().getName().startswith("DFF")]

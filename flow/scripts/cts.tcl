@@ -8,16 +8,23 @@ source flow/scripts/spares.tcl
 detailed_placement
 estimate_parasitics -placement
 
-# macro clock pins
-# The tree builder would give the macros a tree of their own, clocked apart from the registers.
-# Their clock pins leave clk for the build and are hung on the register tree after it.
+# macro clock gates
+# The tree builder would give the macros and their gates a tree of their own, clocked apart from
+# the registers. The gates' clock pins leave clk for the build and are hung on the register tree
+# after it. Each gate drives its macro's clock pin alone.
 set macro_clocks {}
+set macro_of {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set pin [$inst findITerm clk]
-    $pin disconnect
-    lappend macro_clocks $pin
+  if {![[$inst getMaster] isBlock]} continue
+  set gate [[[$inst findITerm clk] getNet] getFirstOutput]
+  if {$gate eq "NULL" || ![string match ICG* [[[$gate getInst] getMaster] getName]]} {
+    error "macro [$inst getName] has no clock gate"
   }
+  [$gate getNet] setSigType CLOCK
+  set pin [[$gate getInst] findITerm CLK]
+  $pin disconnect
+  lappend macro_clocks $pin
+  dict set macro_of $pin $inst
 }
 
 # clock tree
@@ -28,11 +35,13 @@ clock_tree_synthesis -buf_list $::env(SLICE_CTS_BUFFERS) -root_buf $::env(SLICE_
   -sink_clustering_enable -repair_clock_nets
 
 # macro clock
-# The macros hang from the register tree SLICE_MACRO_TAP_LEVELS buffers above the leaf nearest to
-# them. A root buffer there drives a trunk to the foot of each channel, where a buffer drives the
-# wire up the channel to one beside the pair's clock pins. Those pins are 25 fF each, and at the
-# end of the trunk they cost some 50 ps. The tree builder itself stops with CTS-0065 on a net of
-# these eight pins, and buffers hung straight on the register tree came in 30 to 200 ps late.
+# The macro gates hang from the register tree SLICE_MACRO_TAP_LEVELS buffers above the leaf
+# nearest to them. A root buffer there drives a trunk to the foot of each channel, where a buffer
+# drives the wire up the channel to the pair's two gates. The gates' clock pins are light, so the
+# wire needs no buffer at its top, which the release 1.0 tree had for the 25 fF macro pins. With
+# that buffer the gated macros arrived 224 to 258 ps at SS at global route and the loop kept
+# 163.6 ps (run slice-gate-2). The tree builder itself stops with CTS-0065 on a net of the eight
+# macro pins, and buffers hung straight on the register tree came in 30 to 200 ps late.
 set dbu [$block getDbUnitsPerMicron]
 set leaf_buffers {}
 set pending [list [[$block findBTerm clk] getNet]]
@@ -65,7 +74,7 @@ foreach pin $macro_clocks {
   dict lappend pairs $index $pin
   lassign [$pin getAvgXY] -> pin_x
   incr x $pin_x
-  incr y [[[$pin getInst] getBBox] yMin]
+  incr y [[[dict get $macro_of $pin] getBBox] yMin]
 }
 set x [expr {$x / [llength $macro_clocks]}]
 set y [expr {$y / [llength $macro_clocks]}]
@@ -106,13 +115,10 @@ dict for {index pins} $pairs {
     incr channel_x $pin_x
   }
   set channel_x [expr {$channel_x / [llength $pins]}]
-  set foot_y [[[[lindex $pins 0] getInst] getBBox] yMin]
-  set riser [odb::dbNet_create $block clknet_macros_${index}_riser]
+  set foot_y [[[dict get $macro_of [lindex $pins 0]] getBBox] yMin]
   set net [odb::dbNet_create $block clknet_macros_$index]
-  $riser setSigType CLOCK
   $net setSigType CLOCK
-  clock_buffer clkbuf_macros_${index}_foot [list $channel_x [expr {$foot_y - 2 * $row}]] $trunk $riser
-  clock_buffer clkbuf_macros_$index [list $channel_x [expr {$pin_y - 4 * $row}]] $riser $net
+  clock_buffer clkbuf_macros_${index}_foot [list $channel_x [expr {$foot_y - 2 * $row}]] $trunk $net
   foreach pin $pins {
     $pin connect $net
   }

@@ -6,21 +6,29 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 estimate_parasitics -placement
 
-# macro and slice clock pins
-# The tree builder would put the SRAMs, the slices and the clock gates on one macro tree and
-# delay the plain registers behind it, which leaves every gated register late. All ten clock pins
-# leave clk for the build and are hung on the built tree where they get the arrival they need.
+# SRAM gate and slice clock pins
+# The tree builder would put the SRAM gates, the slices and the clock gates on one macro tree and
+# delay the plain registers behind it, which leaves every gated register late. The four slice
+# clock pins and the six SRAM gates' clock pins leave clk for the build and are hung on the built
+# tree where they get the arrival they need. Each SRAM gate drives its macro's clock pin alone.
 set srams {}
 set slices {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set pin [$inst findITerm clk]
-  $pin disconnect
   if {[[$inst getMaster] getName] eq "gsu_slice"} {
+    $pin disconnect
     lappend slices $pin
-  } else {
-    lappend srams $pin
+    continue
   }
+  set gate [[$pin getNet] getFirstOutput]
+  if {$gate eq "NULL" || ![string match ICG* [[[$gate getInst] getMaster] getName]]} {
+    error "SRAM [$inst getName] has no clock gate"
+  }
+  [$gate getNet] setSigType CLOCK
+  set pin [[$gate getInst] findITerm CLK]
+  $pin disconnect
+  lappend srams $pin
 }
 
 # spine centre
@@ -222,6 +230,17 @@ proc remove_branch {buffers} {
   }
 }
 
+# An SRAM gate's branch is judged at the SRAM's clock pin behind it.
+proc arrival_point {pin} {
+  set inst [$pin getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} { set pin $iterm }
+    }
+  }
+  return "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+}
+
 proc branch_error {name groups tap master targets} {
   global corners
   set buffers [build_branch $name $groups $tap $master]
@@ -233,7 +252,7 @@ proc branch_error {name groups tap master targets} {
     set worst 0
     dict for {group pins} $groups {
       foreach pin $pins {
-        set label "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+        set label [arrival_point $pin]
         set off [expr {[rise_arrival $label $corner] - [dict get $targets $corner]}]
         if {abs($off) > abs($worst)} { set worst $off }
       }

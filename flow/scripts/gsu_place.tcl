@@ -8,6 +8,9 @@ global_placement -timing_driven -routability_driven -density $::env(TOP_PLACE_DE
 estimate_parasitics -placement
 report_top_stage 3_1_global
 
+# macro clock gates
+set macro_gates [place_macro_gates $::env(TOP_MACRO_HALO) 6]
+
 # tie cells, one for each load
 repair_tie_fanout [lindex [get_lib_pins */TIELOx1_ASAP7_75t_L/L] 0]
 repair_tie_fanout [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_L/H] 0]
@@ -24,6 +27,9 @@ write_db $build/place/3_1_global.odb
 # legal placement
 set_placement_padding -global -left 0 -right 0
 detailed_placement
+foreach gate $macro_gates {
+  $gate setPlacementStatus FIRM
+}
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

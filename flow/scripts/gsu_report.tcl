@@ -1,3 +1,5 @@
+source flow/scripts/macro_gates.tcl
+
 proc report_top_stage {stage} {
   global build
   set block [ord::get_db_block]
@@ -55,7 +57,8 @@ proc report_top_stage {stage} {
       [format "%.1f" [expr {100.0 * ($cell_area + $tap_area + $macro_area + $slice_area) / $core_area}]] \
     "setup WNS (ps)" [format "%.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]] \
     "setup TNS (ps)" [format "%.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] \
-    "hold WNS (ps)" [format "%.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]]
+    "hold WNS (ps)" [format "%.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]] \
+    {*}[macro_clock_summary fakeram*]]
 
   set out [open $build/reports/${stage}.txt w]
   foreach {name value} $summary {

@@ -1,3 +1,5 @@
+source flow/scripts/macro_gates.tcl
+
 proc report_stage {stage} {
   global build
   set block [ord::get_db_block]
@@ -64,7 +66,8 @@ proc report_stage {stage} {
     "setup WNS (ps)" [format "%.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]] \
     "setup TNS (ps)" [format "%.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] \
     "hold WNS (ps)" [format "%.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]] \
-    "accumulate loop slack (ps)" [expr {$loop_slack eq "" ? "no paths" : $loop_slack}]]
+    "accumulate loop slack (ps)" [expr {$loop_slack eq "" ? "no paths" : $loop_slack}] \
+    {*}[macro_clock_summary fakeram_256x64]]
 
   set out [open $file w]
   foreach {name value} $summary {

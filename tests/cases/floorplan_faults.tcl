@@ -1,5 +1,6 @@
-# A placed slice with four planted faults, for make check-floorplan-bad:
+# A placed slice with five planted faults, for make check-floorplan-bad:
 # a bank 1 macro turned to MY so that its pins face away from its channel,
+# the clock gate of bank 0 macro 1 moved 20 um into the logic,
 # the rsp_valid pin moved to the north edge, the M6 band obstruction removed,
 # and the die grown to the 176 x 88 um of the first outline.
 read_db $::env(SLICE_BUILD)/place/3_place.odb
@@ -10,6 +11,14 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
     $inst setOrient MY
     $inst setPlacementStatus FIRM
+  }
+}
+
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [string match *bank0_mem1/* [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x [expr {$y - 20 * [$block getDbUnitsPerMicron]}]
   }
 }
 
