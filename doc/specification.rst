@@ -806,6 +806,66 @@ when the first flop of the request synchronizer resolves late.
 ``apb_pready`` falls 2 to 3 ``pclk`` edges after ``presetn`` falls, because it
 follows the synchronized reset.
 
+SRAM clock gating
+-----------------
+
+Every SRAM is clocked through a clock gate of its own, an
+``ICGx5_ASAP7_75t_R`` in the SRAM wrapper, whose ``GCLK`` drives the macro's
+``clk`` pin and nothing else. The macro keeps its exact chip enable on
+``ce_in``. The gate's ``ENA`` is a wider enable taken from registers through a
+few gates, because the gate's latch checks ``ENA`` against the gate's own clock
+pin, which is earlier than the macro's by the gate's delay, and needs 60 to
+117 ps of setup at SS, while ``ce`` passes the FIFO head compares and the
+write buffer's select. A cycle in which the gate is open and ``ce_in`` is low
+is an idle cycle of the macro, as every cycle without an access is. Reads and
+writes keep their cycles, so the block is cycle for cycle the same at every
+port as without the gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - The gate is open in a cycle in which
+     - Registers read
+   * - slice bank ``b``, macro ``m``
+     - a CLR runs or waits at the FIFO head; an ACC waits at the head with
+       ``{z[3], y[4], x[4]} = {b, m}``; a QRY waits at the head with
+       ``{qy[1], qx[1]} = m``; or a write-buffer entry holds entry address
+       ``{b, m, *}``
+     - FIFO count and head slot, CLR state, write-buffer valid bits, slot
+       pointers and slot keys
+   * - line buffer ``b``
+     - the reader's request register selects buffer ``b``, or an occupancy
+       beat waits while the writer's row is ``b`` modulo 4 and the frame is
+       not yet fully written
+     - request enables, occupancy beat valid, writer row and done flag
+   * - patch table, both halves
+     - a pixel beat waits with an occupied centre block in the window, or the
+       second beat of a record waits
+     - pixel beat valid, window valid, centre block, patch beat valid, beat
+       flag
+
+Each term holds in every cycle in which its access can happen. A slice reads
+only for the command at the FIFO head and writes only from the write buffer
+or during a CLR, which starts at the head. A line buffer is written only from
+the occupancy beat and read only by the request register. The patch table is
+read only for a taken pixel beat with an occupied centre block and written
+only on a record's second beat. The terms are wider than the accesses where
+the head waits (a stall, a drain before a QRY, a CLR ahead of it), where a
+write is held by a read of its macro, and where a beat is not taken.
+
+Every SRAM wrapper holds the assertion ``gate_covers_access``, which fails in
+any cycle after the first reset in which ``ce`` is high while the gate is
+closed. It is active in every testbench run at both levels.
+
+In shift (``scan_en`` 1) every gate is open, because ``SE`` is ``scan_en``,
+and each macro is clocked at every shift edge with ``ce_in``, ``we_in``,
+address and data taken from the shifting registers. A macro may therefore be
+read and written during shift, and SRAM content is undefined after a scan
+load, as after power-up. A CLEAR and a new set of patch records are needed
+before the next frame. In capture (``test_mode`` 1, ``scan_en`` 0) each gate
+follows its enable as in func mode. The SRAMs hold no test state.
+
 Floorplan
 ---------
 
