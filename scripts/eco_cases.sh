@@ -30,9 +30,9 @@ variants=(
   "replace_keeps_sums|tests/cases/eco_replace_keeps_sums.patch|query"
 )
 
-slice_files="rtl/common/gsu_pkg.sv rtl/common/gsu_sram_256x64.sv rtl/slice/gsu_slice_cmd_fifo.sv rtl/slice/gsu_slice_accum.sv
-  rtl/slice/gsu_slice_query.sv rtl/slice/gsu_slice_divider.sv rtl/slice/gsu_slice_bank.sv rtl/slice/gsu_slice_clear.sv
-  rtl/slice/gsu_slice_status.sv rtl/slice/gsu_slice.sv"
+slice_files="rtl/common/gsu_pkg.sv rtl/common/gsu_clock_gate.sv rtl/common/gsu_sram_256x64.sv
+  rtl/slice/gsu_slice_cmd_fifo.sv rtl/slice/gsu_slice_accum.sv rtl/slice/gsu_slice_query.sv rtl/slice/gsu_slice_divider.sv
+  rtl/slice/gsu_slice_bank.sv rtl/slice/gsu_slice_clear.sv rtl/slice/gsu_slice_status.sv rtl/slice/gsu_slice.sv"
 
 # PASS, CAUGHT (a bench failure) or ERROR (no verdict) of one run
 judge() {
@@ -77,7 +77,8 @@ for entry in "${variants[@]}"; do
   # shellcheck disable=SC2086
   if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
       --x-initial unique --x-assign unique -j "$jobs" --Mdir "$dir/obj" --top-module gsu_slice_tb -o bench \
-      -I"$dir/rtl/common" sim/fakeram_256x64.v $files "$sources/model/gsu_slice_model.sv" "$sources/tb/gsu_slice_tb.sv" \
+      -I"$dir/rtl/common" tests/scan/clock_gate.v sim/fakeram_256x64.v $files \
+      "$sources/model/gsu_slice_model.sv" "$sources/tb/gsu_slice_tb.sv" \
       > "$dir/build.log" 2>&1; then
     echo "ECO CASES MISS $name: build failed, see $dir/build.log" | tee -a "$log"
     misses=$((misses + 1))
@@ -117,7 +118,8 @@ import json, shlex, sys, tomllib
 eco = json.load(open(sys.argv[1]))
 base = json.load(open(sys.argv[2]))
 config = tomllib.load(open(sys.argv[3], "rb"))
-models = [m for macro in config.get("macro", []) for m in macro.get("model", [])]
+# the RTL instantiates the kit's clock gate at every SRAM, which the macro models leave out
+models = ["tests/scan/clock_gate.v"] + [m for macro in config.get("macro", []) for m in macro.get("model", [])]
 print("design_files=" + shlex.quote(" ".join(models + base["files"])))
 print("bench_files=" + shlex.quote(" ".join(eco["bench"]["files"])))
 EOF

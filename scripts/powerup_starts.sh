@@ -50,7 +50,8 @@ import json, shlex, sys, tomllib
 design = json.load(open(sys.argv[1]))
 config = tomllib.load(open(sys.argv[2], "rb"))
 bench = design["bench"]
-models = [m for macro in config.get("macro", []) for m in macro.get("model", [])]
+# the RTL instantiates the kit's clock gate at every SRAM, which the macro models leave out
+models = ["tests/scan/clock_gate.v"] + [m for macro in config.get("macro", []) for m in macro.get("model", [])]
 print("bench_top=" + shlex.quote(bench["top"]))
 print("timescale=" + shlex.quote(bench["timescale"]))
 print("design_files=" + shlex.quote(" ".join(models + design["files"])))

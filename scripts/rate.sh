@@ -17,7 +17,8 @@ python3 - design.json signoff/gsu.toml > "$out/bench.env" <<'EOF'
 import json, shlex, sys, tomllib
 design = json.load(open(sys.argv[1]))
 config = tomllib.load(open(sys.argv[2], "rb"))
-models = [m for macro in config.get("macro", []) for m in macro.get("model", [])]
+# the RTL instantiates the kit's clock gate at every SRAM, which the macro models leave out
+models = ["tests/scan/clock_gate.v"] + [m for macro in config.get("macro", []) for m in macro.get("model", [])]
 print("bench_top=" + shlex.quote(design["bench"]["top"]))
 print("files=" + shlex.quote(" ".join(models + design["files"] + design["bench"]["files"])))
 print("period=" + shlex.quote(str(design["clocks"][0]["period_ns"])))

@@ -60,19 +60,20 @@ endmodule
 `SDFH(SDFHx4_ASAP7_75t_SL)
 
 // The enable latch is open while CLK is low. With CLK unknown it may be open.
-module ICGx1_ASAP7_75t_R (CLK, ENA, SE, GCLK);
-  input CLK;
-  input ENA;
-  input SE;
-  output GCLK;
-
-  reg enable;
-
-  always @(CLK or ENA or SE)
-    if (CLK === 1'b0)
-      enable = ENA | SE;
-    else if (CLK !== 1'b1 && enable !== (ENA | SE))
-      enable = 1'bx;
-
-  assign GCLK = CLK & enable;
+`define ICG(name) \
+module name (CLK, ENA, SE, GCLK); \
+  input CLK; \
+  input ENA; \
+  input SE; \
+  output GCLK; \
+  reg enable; \
+  always @(CLK or ENA or SE) \
+    if (CLK === 1'b0) \
+      enable = ENA | SE; \
+    else if (CLK !== 1'b1 && enable !== (ENA | SE)) \
+      enable = 1'bx; \
+  assign GCLK = CLK & enable; \
 endmodule
+
+`ICG(ICGx1_ASAP7_75t_R)
+`ICG(ICGx5_ASAP7_75t_R)
