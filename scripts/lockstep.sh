@@ -21,7 +21,7 @@ if [ "$bad" -eq 1 ]; then
 fi
 log=$out/lockstep.log
 rm -rf "$out/reference" "$out/slice" "$out/top" "$log"
-mkdir -p "$out/reference/source/rtl/slice" "$out/reference/source/ref"
+mkdir -p "$out/reference/source/rtl/slice" "$out/reference/source/rtl/common" "$out/reference/source/ref"
 echo "LOCKSTEP revision $revision" | tee "$log"
 
 # design side
@@ -41,28 +41,36 @@ case $revision in
 esac
 
 # reference side
-# The kept reference instantiates the FIFO, query, bank, CLR and status modules by their RTL names.
-# Those files may be restructured too, so the reference side takes them as they were when the
-# reference was kept, renamed with a _ref suffix, and the reference top is renamed to match.
+# The kept reference instantiates the FIFO, query, bank, CLR and status modules and the SRAM wrapper
+# by their RTL names. Those files may be restructured too, so the reference side takes them as they
+# were when the reference was kept, renamed with a _ref suffix, and the reference top is renamed to
+# match. The wrapper has since gained a clock gate whose enable the reference does not drive.
 ref_commit=$(git log --diff-filter=A --format=%H -1 -- ref/gsu_slice_ref.sv)
 if [ -z "$ref_commit" ] || ! git diff --quiet "$ref_commit" -- ref; then
   echo "LOCKSTEP FAIL: ref/ is not the reference as kept in git" | tee -a "$log"
   exit 1
 fi
 
-shared="gsu_slice_cmd_fifo gsu_slice_query gsu_slice_divider gsu_slice_bank gsu_slice_clear gsu_slice_status"
+shared="gsu_slice_cmd_fifo gsu_slice_query gsu_slice_divider gsu_slice_bank gsu_slice_clear gsu_slice_status gsu_sram_256x64"
 rename="s/\\b\\(${shared// /\\|}\\)\\b/\\1_ref/g"
 source_dir=$out/reference/source
 
+shared_path() {
+  case $1 in
+    gsu_sram_*) echo "rtl/common/$1.sv" ;;
+    *) echo "rtl/slice/$1.sv" ;;
+  esac
+}
+
 for module in $shared; do
-  git show "$ref_commit:rtl/slice/$module.sv" > "$source_dir/rtl/slice/$module.sv"
+  git show "$ref_commit:$(shared_path "$module")" > "$source_dir/$(shared_path "$module")"
 done
 cp ref/gsu_slice_ref.sv ref/gsu_slice_accum_ref.sv "$source_dir/ref/"
 
 # The eco change reaches the shared modules through the built slice's own patch, restricted to
 # those files, and the reference's accumulate pipeline and top through eco/ref.patch.
 if [ "$revision" = eco ]; then
-  shared_paths=$(for module in $shared; do echo "rtl/slice/$module.sv"; done)
+  shared_paths=$(for module in $shared; do shared_path "$module"; done)
   awk -v paths="$shared_paths" '
     BEGIN { split(paths, list, "\n"); for (i in list) wanted["a/" list[i]] = 1 }
     /^diff --git / { keep = ($3 in wanted) }
@@ -84,7 +92,7 @@ if [ "$bad" -eq 1 ]; then
 fi
 
 for module in $shared; do
-  sed "$rename" "$source_dir/rtl/slice/$module.sv" > "$out/reference/${module}_ref.sv"
+  sed "$rename" "$source_dir/$(shared_path "$module")" > "$out/reference/${module}_ref.sv"
 done
 sed "$rename" "$source_dir/ref/gsu_slice_ref.sv" > "$out/reference/gsu_slice_ref.sv"
 cp "$source_dir/ref/gsu_slice_accum_ref.sv" "$out/reference/"
@@ -104,7 +112,8 @@ import json, shlex, sys, tomllib
 design = json.load(open(sys.argv[1]))
 config = tomllib.load(open(sys.argv[2], "rb"))
 bench = design["bench"]
-models = [m for macro in config.get("macro", []) for m in macro.get("model", [])]
+# the RTL instantiates the kit's clock gate at every SRAM, which the macro models leave out
+models = ["tests/scan/clock_gate.v"] + [m for macro in config.get("macro", []) for m in macro.get("model", [])]
 print("bench_top=" + shlex.quote(bench["top"]))
 print("design_files=" + shlex.quote(" ".join(models + design["files"])))
 print("bench_files=" + shlex.quote(" ".join(bench["files"])))
