@@ -60,6 +60,12 @@ powerup-starts-eco:
 powerup-starts-bad:
 	bash scripts/powerup_starts.sh base --bad
 
+# Each planted SRAM clock enable, without one of its terms, must fail its wrapper's gate_covers_access
+# assertion in a bench run that the unpatched RTL passes.
+.PHONY: gate-enable-bad
+gate-enable-bad:
+	bash scripts/gate_enable.sh
+
 # eco revision: the base sources patched from eco/ in build/eco
 eco-sources:
 	bash scripts/eco_sources.sh
