@@ -62,9 +62,25 @@ powerup-starts-bad:
 
 # Each planted SRAM clock enable, without one of its terms, must fail its wrapper's gate_covers_access
 # assertion in a bench run that the unpatched RTL passes.
-.PHONY: gate-enable-bad
+.PHONY: gate-enable-bad gate-duty
 gate-enable-bad:
 	bash scripts/gate_enable.sh
+
+# open and ce cycles of every SRAM clock gate in the workload runs of both levels, in runs/gate-duty.txt
+gate-duty:
+	bash scripts/gate_duty.sh
+
+# A top run log in which one patch-table macro saw ce with its gate closed must fail the summary.
+.PHONY: gate-duty-bad
+gate-duty-bad: gate-duty
+	mkdir -p build/gate_duty/bad
+	cp build/gate_duty/top/run.status build/gate_duty/bad/
+	python3 -c "import re,sys; t=open(sys.argv[1]).read(); print(re.sub(r'(GATE DUTY \S+u_patch_hi\S* .*uncovered=)0', r'\g<1>1', t, count=1), end='')" \
+	  build/gate_duty/top/run.log > build/gate_duty/bad/run.log
+	! python3 scripts/gate_duty_summary.py --out build/gate_duty/bad/gate-duty.txt "slice|+test=workload +seed=13|build/gate_duty/slice/run.log" \
+	  "top|+test=workload|build/gate_duty/bad/run.log" > build/gate_duty/bad/summary.txt
+	grep -q 'u_patch_hi: ce high with the gate closed in 1 cycles' build/gate_duty/bad/summary.txt
+	@echo "gate-duty-bad: the summary failed on a log with ce high while a gate was closed, as planted"
 
 # eco revision: the base sources patched from eco/ in build/eco
 eco-sources:

@@ -1,0 +1,167 @@
+#!/usr/bin/env python3
+"""Table of the SRAM clock gates' open cycles against ce from the duty monitor's lines."""
+import argparse
+import collections
+import os
+import re
+import subprocess
+import sys
+
+LINE = re.compile(r"^GATE DUTY (\S+) cycles=(\d+) open=(\d+) ce=(\d+) uncovered=(\d+)$")
+TERMS = re.compile(r"^GATE TERMS (\S+?)\.u_gate_terms\S* wrapper=(\S+) ((?:\w+=\d+ ?)+)$")
+
+SLICE_MACROS = [f"u_bank{b}_mem{m}" for b in range(2) for m in range(4)]
+EXPECTED = {
+    "slice": {name: 1 for name in SLICE_MACROS},
+    "top": {**{name: 4 for name in SLICE_MACROS}, **{f"u_linebuf{n}": 1 for n in range(4)},
+            "u_patch_lo": 1, "u_patch_hi": 1},
+}
+
+
+def read_run(level, entry, path, problems):
+    status_path = os.path.join(os.path.dirname(path), "run.status")
+    if not os.path.exists(path) or not os.path.exists(status_path):
+        problems.append(f"{level}: no run log {path}")
+        return []
+    text = open(path).read().splitlines()
+    status = int(open(status_path).read())
+    if status != 0:
+        problems.append(f"{level} {entry}: exit status {status}")
+    errors = [line for line in text if re.search(r"BENCH FAIL|%Error|%Fatal|Assertion failed", line)]
+    if errors:
+        problems.append(f"{level} {entry}: {errors[0]}")
+    if "BENCH PASS" not in text:
+        problems.append(f"{level} {entry}: no BENCH PASS")
+
+    rows = []
+    causes = {}
+    for line in text:
+        if line.startswith("GATE TERMS"):
+            match = TERMS.match(line)
+            if not match:
+                problems.append(f"{level}: unparsed line {line!r}")
+                continue
+            parent, wrapper, counts = match.groups()
+            causes[f"{parent}.{wrapper}"] = {name: int(count) for name, count in
+                                              (item.split("=") for item in counts.split())}
+            continue
+        if not line.startswith("GATE DUTY"):
+            continue
+        match = LINE.match(line)
+        if not match:
+            problems.append(f"{level}: unparsed line {line!r}")
+            continue
+        path_name, cycles, opened, ce, uncovered = match.groups()
+        instance = path_name.rsplit(".", 1)[0]
+        rows.append((level, instance, int(cycles), int(opened), int(ce), int(uncovered)))
+
+    # every idle cycle of an open gate charged to a term of its enable
+    rows = [row + (causes.get(row[1]),) for row in rows]
+    for row in rows:
+        counts = row[6]
+        if counts is None:
+            problems.append(f"{level} {row[1]}: no idle cycles by term")
+        elif counts.get("none", 0) != 0 or sum(counts.values()) != row[3] - row[4]:
+            problems.append(f"{level} {row[1]}: idle cycles by term {counts} do not add up to {row[3] - row[4]}")
+
+    # every wrapper exactly once, the slices' from four distinct slices
+    leaves = collections.Counter(row[1].rsplit(".", 1)[-1] for row in rows)
+    for leaf in sorted(set(EXPECTED[level]) | set(leaves)):
+        if leaves[leaf] != EXPECTED[level].get(leaf, 0):
+            problems.append(f"{level}: {leaves[leaf]} instances of {leaf}, not {EXPECTED[level].get(leaf, 0)}")
+    if level == "top":
+        parents = {row[1].rsplit(".", 1)[0] for row in rows if row[1].rsplit(".", 1)[-1] in SLICE_MACROS}
+        if len(parents) != 4:
+            problems.append(f"top: bank macros in {len(parents)} slices, not 4")
+    for row in rows:
+        if row[2] == 0:
+            problems.append(f"{level} {row[1]}: no cycles counted")
+        if row[5] != 0 or row[4] > row[3]:
+            problems.append(f"{level} {row[1]}: ce high with the gate closed in {row[5]} cycles")
+    return rows
+
+
+def describe(counts):
+    if counts is None:
+        return "-"
+    return " ".join(f"{name}={count}" for name, count in counts.items() if count and name != "none") or "none"
+
+
+def percent(part, whole):
+    return 100.0 * part / whole if whole else 0.0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", required=True)
+    parser.add_argument("runs", nargs="+", help="LEVEL|PLUSARGS|LOG")
+    arguments = parser.parse_args()
+
+    problems = []
+    rows = []
+    names = []
+    for run in arguments.runs:
+        level, entry, path = run.split("|")
+        names.append(f"the {level} bench's {entry}")
+        rows += read_run(level, entry, path, problems)
+    levels = sorted(run.split("|")[0] for run in arguments.runs)
+    if levels != sorted(EXPECTED):
+        problems.append(f"runs of {levels}, not one of each of {sorted(EXPECTED)}")
+
+    commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
+    dirty = subprocess.run(["git", "status", "--porcelain", "--", "rtl", "tb", "model", "sim", "tests/gate"],
+                           capture_output=True, text=True).stdout.strip()
+    source = f"commit {commit}" + (" with uncommitted changes" if dirty else "")
+
+    lines = [f"# generated by scripts/gate_duty.sh from {' and '.join(names)} on the RTL ({source}, Verilator)",
+             "# cycles are counted from the wrapper's first reset; open is clock_enable or scan_en; open-ce in points;",
+             "# idle by term charges each cycle with the gate open and ce low to the first enable term that holds",
+             f"{'level':<6} {'instance':<40} {'cycles':>9} {'open':>9} {'ce':>9} {'open %':>7} {'ce %':>7} {'open-ce':>7}"
+             "  idle by term"]
+    for level, instance, cycles, opened, ce, _, counts in rows:
+        open_share, ce_share = percent(opened, cycles), percent(ce, cycles)
+        lines.append(f"{level:<6} {instance:<40} {cycles:>9} {opened:>9} {ce:>9} {open_share:>7.2f} {ce_share:>7.2f} "
+                     f"{open_share - ce_share:>7.2f}  {describe(counts)}")
+
+    # totals by level and kind
+    lines.append("")
+    lines.append(f"{'level':<6} {'kind':<40} {'cycles':>9} {'open':>9} {'ce':>9} {'open %':>7} {'ce %':>7} {'open-ce':>7}")
+    kinds = collections.OrderedDict()
+    for level, instance, cycles, opened, ce, _, _ in rows:
+        leaf = instance.rsplit(".", 1)[-1]
+        kind = "bank macros" if leaf.startswith("u_bank") else "line buffers" if leaf.startswith("u_linebuf") \
+            else "patch table"
+        for key in ((level, kind), (level, "all")):
+            total = kinds.setdefault(key, [0, 0, 0, 0])
+            total[0] += 1
+            total[1] += cycles
+            total[2] += opened
+            total[3] += ce
+    order = ["bank macros", "line buffers", "patch table", "all"]
+    for (level, kind), (count, cycles, opened, ce) in sorted(kinds.items(),
+                                                              key=lambda item: (item[0][0], order.index(item[0][1]))):
+        open_share, ce_share = percent(opened, cycles), percent(ce, cycles)
+        lines.append(f"{level:<6} {f'{kind} ({count})':<40} {cycles:>9} {opened:>9} {ce:>9} {open_share:>7.2f} "
+                     f"{ce_share:>7.2f} {open_share - ce_share:>7.2f}")
+
+    os.makedirs(os.path.dirname(arguments.out) or ".", exist_ok=True)
+    with open(arguments.out, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print("\n".join(lines))
+
+    print("\nwidest enables by open %:")
+    for level, instance, cycles, opened, ce, _, counts in sorted(rows, key=lambda row: -percent(row[3], row[2]))[:5]:
+        print(f"  {level} {instance}: open {percent(opened, cycles):.2f}%, ce {percent(ce, cycles):.2f}%, "
+              f"idle by term {describe(counts)}")
+
+    for problem in problems:
+        print(f"GATE DUTY FAIL {problem}")
+    if problems:
+        print(f"GATE DUTY FAIL: {len(problems)} problems")
+        return 1
+    print(f"GATE DUTY PASS: {len(rows)} gates, none with ce high while closed; table in {arguments.out}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
