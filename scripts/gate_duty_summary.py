@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Table of the SRAM clock gates' open cycles against ce from the duty monitor's lines."""
+# usage: scripts/gate_duty_summary.py --out TABLE LEVEL|PLUSARGS|LOG ..., for the workload runs of scripts/gate_duty.sh
 import argparse
 import collections
 import os

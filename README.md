@@ -198,6 +198,8 @@ command, which is the project's sign-off. `make model` also needs Debian's
 | `make handoff` | `build/handoff/{base,eco}/{gsu_slice,gsu}/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner and the SDC of each mode (the top's modes source `gsu_common.sdc`), with `lockstep.log` of each revision and an md5 `MANIFEST`; it fails and lists whatever is missing |
 | `make rate`, `make rate-bad` | the occupancy runs of the top testbench with the rate probe, and the summary's planted fault |
 | `make powerup-starts`, `make powerup-starts-eco`, `make powerup-starts-bad` | the top testbench from random starts on each revision's RTL, and the resets test's old power-up, which must fail |
+| `make gate-enable-bad` | the slice's and the patch table's SRAM clock enables each without one term, which must fail `gate_covers_access` in the workload run of their level, and the unpatched RTL, which must pass both runs |
+| `make gate-duty`, `make gate-duty-bad` | the open, ce and idle cycles of all 38 SRAM clock gates in the workload runs of both levels, with each idle cycle charged to an enable term, in `runs/gate-duty.txt`, and the summary's planted fault |
 | `make eco-sources` | the ECO revision's sources, the base with `eco/` applied, in `build/eco` |
 | `make bench-eco` | the ECO revision's testbenches of both levels through `signoff` |
 | `make lockstep REVISION=eco` | the lockstep run of the ECO revision, its reference patched from `eco/` |
