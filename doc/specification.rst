@@ -810,8 +810,11 @@ SRAM clock gating
 -----------------
 
 Every SRAM is clocked through a clock gate of its own, an
-``ICGx5_ASAP7_75t_R`` in the SRAM wrapper, whose ``GCLK`` drives the macro's
-``clk`` pin and nothing else. The macro keeps its exact chip enable on
+``ICGx8DC_ASAP7_75t_SL`` in the SRAM wrapper, whose ``GCLK`` drives the macro's
+``clk`` pin and nothing else. An ``ICGx1`` would give the 25 fF pin about
+357 ps of slew at SS against the limit of 320 ps. The x8 SLVT gate drives it
+in 27 ps, against 67 ps for ``ICGx5_ASAP7_75t_R``, which delayed the macros
+about 40 ps beyond their window. The macro keeps its exact chip enable on
 ``ce_in``. The gate's ``ENA`` is a wider enable taken from registers through a
 few gates, because the gate's latch checks ``ENA`` against the gate's own clock
 pin, which is earlier than the macro's by the gate's delay, and needs 60 to

@@ -76,4 +76,4 @@ module name (CLK, ENA, SE, GCLK); \
 endmodule
 
 `ICG(ICGx1_ASAP7_75t_R)
-`ICG(ICGx5_ASAP7_75t_R)
+`ICG(ICGx8DC_ASAP7_75t_SL)

@@ -1,6 +1,6 @@
 // Liberty describes the gates by a statetable, which read_liberty leaves out.
 // The enable latch is open while CLK is low and takes ENA or SE.
-// ICGx1 is the gate that synthesis inserts, ICGx5 the gate of each SRAM clock.
+// ICGx1 is the gate that synthesis inserts, ICGx8DC the gate of each SRAM clock.
 module ICGx1_ASAP7_75t_R (CLK, ENA, SE, GCLK);
   input CLK;
   input ENA;
@@ -16,7 +16,7 @@ module ICGx1_ASAP7_75t_R (CLK, ENA, SE, GCLK);
   assign GCLK = CLK & enable;
 endmodule
 
-module ICGx5_ASAP7_75t_R (CLK, ENA, SE, GCLK);
+module ICGx8DC_ASAP7_75t_SL (CLK, ENA, SE, GCLK);
   input CLK;
   input ENA;
   input SE;
