@@ -378,6 +378,78 @@ state, at gate level on the final top netlist and on the RTL.
        One ``RELEASE=1 make signoff`` of release 1.0.1 from an empty build
        folder passed every sign-off run and own check.
 
+SRAM clock gating
+-----------------
+
+The plan for release 1.1, which gives every SRAM a clock gate of its own, was
+reviewed against the specification, the SRAM wrappers and their users, the
+fakeram Liberty models and the slice's workload run. Rows P1 to P4 are its
+findings. The gating is the one RTL change after the netlist freeze, and its
+reason is power: the fakeram model charges its clock-pin energy on every edge
+of ``clk``, whether ``ce_in`` is high or not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 26 32
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - P1
+     - high
+     - The slice's power was measured on its first bench run, a protocol
+       test with nine CLEARs that write all eight macros in 2,304 of its
+       4,398 cycles, so gating could remove at most about a fifth of the
+       slice's 43.1 mW, and the figure did not describe a slice in
+       operation.
+     - Release 1.0.1 added the slice workload run (``+test=workload
+       +seed=13``), which drives one slice as the busiest slice sees the
+       top's workload frame, and names it in the slice's power settings.
+       The power limits of release 1.1 are set from its figure.
+     - Sign-off power on that run: 42.87 mW in the slice and 205.08 mW in
+       the top in release 1.0.1. Release 1.1 figures are in the README.
+   * - P2
+     - high
+     - With the exact ``ce`` as the gate's enable, the latch's setup of 60 to
+       117 ps at SS is checked at the gate's own clock pin, earlier than the
+       macro's, and the ``ce`` paths through the FIFO head compares would
+       miss by about 25 to 50 ps.
+     - Each gate's enable is a superset of ``ce`` taken from registers
+       through a few gates (specification, SRAM clock gating), and the
+       macro keeps the exact ``ce``. ``gate_covers_access`` in every SRAM
+       wrapper fails when ``ce`` is high with the gate closed.
+     - Enable setup slack at SS, worst of the eight slice gates: 324.7 ps
+       (run slice-gate-3, final report). Every run of both testbenches with
+       the assertion active; ``make lockstep`` and ``make lockstep-eco``
+       compare the gated slice with the kept reference; ``make
+       gate-enable-bad`` stops a slice run and a top run on the assertion
+       with one enable term removed.
+   * - P3
+     - high
+     - An ``ICGx1`` driving the 25 fF macro clock pin gives about 357 ps of
+       slew at SS against the limit of 320 ps.
+     - ``ICGx8DC_ASAP7_75t_SL`` (27 ps to the pin at SS), placed in the
+       channel beside the pin. ``ICGx5_ASAP7_75t_R`` met the slew but took
+       67 ps and put the macros about 50 ps behind their window (run
+       slice-gate-1).
+     - Macro clock slew at SS 29.1 ps in run slice-gate-3. The floorplan
+       check holds each macro to a gate of x5 or stronger within 5 um of
+       its pin, with the pin as the gate's only load.
+   * - P4
+     - medium
+     - The functional change took 122.8 ps of loop slack in release 1.0. A
+       gated base at the 50 ps reserve would leave the ECO negative, with
+       the tree frozen.
+     - The gated base keeps at least 175 ps of loop slack at SS. The gates
+       hang on the register tree where the macro pins were, and the
+       channel wire is driven from the foot buffer alone, which moves the
+       macro clock window from 223 to 241 ps to 184 to 202 ps at SS.
+     - Loop slack 194.1 ps at SS on the final base slice (run
+       slice-gate-3); with the top-of-channel buffer kept it was 163.6 ps at
+       global route (slice-gate-2).
+
 Protocol models
 ---------------
 

@@ -1067,12 +1067,24 @@ Hold-buffer allowance
 ---------------------
 
 The slice's register tree is built from SLVT buffers (BUFx4, BUFx8 and BUFx12,
-BUFx12 at the root). The eight macro clock pins (25 fF each) are left off the
+BUFx12 at the root). The clock pins of the eight macro gates are left off the
 build and then hung on the register tree six buffers above the register leaf
 nearest to the macros (``SLICE_MACRO_TAP_LEVELS``). A buffer there drives a
-trunk to a buffer at the foot of each pair's channel, which drives one beside
-the pair's clock pins. In run slice-route-1 this put the macros' arrival at
-223 to 241 ps at SS, against 200 to 250 ps at the registers.
+trunk to a buffer at the foot of each pair's channel, which drives the wire
+up the channel to the pair's two gates. Each gate drives its macro's 25 fF
+clock pin over about 1 um.
+
+The macros' clock arrival window at SS is 184 to 202 ps (run slice-gate-3,
+final report), against 223 to 241 ps before the gates (run slice-route-1),
+when a second buffer at the top of each channel drove the two macro pins.
+The gate's light clock pin made that buffer unnecessary, and with it kept
+the gated macros arrived at 224 to 258 ps at global routing and the
+accumulate loop, which starts at the macros' clock pins, kept only 163.6 ps
+(run slice-gate-2). Without it the loop keeps 194.1 ps at SS on the final
+slice, against 205.5 ps in release 1.0.1. The macro inputs' setup paths,
+which end at the earlier pins, keep 78.8 ps at worst (``addr_in`` of bank 0
+macro 3, from the FIFO count), against a slice setup WNS of 61.6 ps on a
+port path.
 
 The ``fakeram_256x64`` model asks 50 ps of hold on each input at all corners,
 because it has a single typical view. The figure is therefore an estimate. A
