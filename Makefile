@@ -113,3 +113,23 @@ handoff: views-slice views-top views-eco-top
 	bash scripts/lockstep.sh base
 	bash scripts/lockstep.sh eco
 	bash scripts/handoff.sh
+
+# digests of every stage file of both levels and revisions, with the host's CPU and glibc, to find
+# the first stage at which two builds part
+DIGEST_BUILD ?= build
+DIGEST_FILE ?= runs/stage-digests.csv
+DIGEST_BAD := build/digests-bad
+
+.PHONY: digests digests-bad
+digests:
+	python3 scripts/stage_digests.py $(DIGEST_BUILD) $(DIGEST_FILE)
+
+# A copy of the build's base levels without the top's power grid must fail and write no file.
+digests-bad:
+	rm -rf $(DIGEST_BAD)
+	mkdir -p $(DIGEST_BAD)
+	cp -rs $(abspath $(DIGEST_BUILD))/gsu_slice $(abspath $(DIGEST_BUILD))/gsu $(DIGEST_BAD)/
+	rm $(DIGEST_BAD)/gsu/floorplan/2_3_pdn.odb
+	! python3 scripts/stage_digests.py $(DIGEST_BAD) $(DIGEST_BAD)/stage-digests.csv > $(DIGEST_BAD)/log.txt
+	grep -Fx 'FAIL missing stage file $(DIGEST_BAD)/gsu/floorplan/2_3_pdn.odb' $(DIGEST_BAD)/log.txt
+	test ! -e $(DIGEST_BAD)/stage-digests.csv
