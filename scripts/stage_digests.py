@@ -87,14 +87,6 @@ def cpu_model():
     raise SystemExit("FAIL host: no model name in /proc/cpuinfo")
 
 
-def cpu_flags():
-    with open("/proc/cpuinfo") as stream:
-        for line in stream:
-            if line.startswith("flags"):
-                return set(line.split(":", 1)[1].split())
-    raise SystemExit("FAIL host: no flags in /proc/cpuinfo")
-
-
 def tool_version(command):
     run = subprocess.run(command, capture_output=True, text=True)
     lines = (run.stdout + run.stderr).strip().splitlines()
@@ -122,12 +114,10 @@ def main():
         raise SystemExit(1)
 
     # host
-    flags = cpu_flags()
     rows = [
         ("host", "", "", "cpu_model", cpu_model()),
         ("host", "", "", "cores", str(os.cpu_count())),
         ("host", "", "", "glibc", platform.libc_ver()[1]),
-        ("host", "", "", "cpu_fma_avx2", "yes" if {"fma", "avx2"} <= flags else "no"),
         ("host", "", "", "openroad", tool_version(["openroad", "-version"])),
         ("host", "", "", "yosys", tool_version(["yosys", "-V"])),
     ]
