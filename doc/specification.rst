@@ -1108,8 +1108,10 @@ scanned except the synchronizer stages. Chains do not mix clocks. Each slice
 has four chains on ``scan_in[3:0]`` and ``scan_out[3:0]``. The top brings the
 sixteen slice chains to ``scan_in[15:0]`` and ``scan_out[15:0]`` (slice ``k``,
 chain ``j`` on bit ``4k + j``), its own four ``clk`` chains to bits 19:16 and
-its ``pclk`` chain to bit 20. Clock gates are ``ICGx1_ASAP7_75t_R`` inserted in
-synthesis, each with its SE pin on ``scan_en``.
+its ``pclk`` chain to bit 20. Register clock gates are ``ICGx1_ASAP7_75t_R``
+inserted in synthesis, and the SRAM gates are the wrappers'
+``ICGx8DC_ASAP7_75t_SL`` (SRAM clock gating above). Every gate has its SE pin
+on ``scan_en``.
 
 ECO revision
 ------------
