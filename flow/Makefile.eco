@@ -42,10 +42,13 @@ ECO_SCRIPTS := flow/scripts/eco_slice.tcl flow/scripts/eco_netlist.tcl flow/scri
 # A detailed route that stops at a pin without access (DRT-1231) runs again in a new session of the
 # stage, with that pin's net rerouted too.
 export ECO_ROUTE_ATTEMPTS := 3
+# Repair at +7.6 ps on placement estimates left the path from rst_n into sts_drop[25] at -23.9 ps
+# once routed and extracted (run slice-eco-4), so the patch's setup repair keeps 40 ps.
+export ECO_SETUP_MARGIN := 40
 
 $(ECO)/stamps/route.md5: $(ECO)/synth/1_synth.v $(ECO_BASE_FILES) FORCE
 	$(call stamp,$< $(ECO_BASE_FILES) $(ECO_SCRIPTS) $(SLICE_STAGE_LOAD),$(SLICE_LOAD_VARS) $(SLICE_SLEW_MARGIN) \
-	$(ECO_ROUTE_ATTEMPTS))
+	$(ECO_ROUTE_ATTEMPTS) $(ECO_SETUP_MARGIN))
 
 $(ECO)/route/5_2_route.odb: $(ECO)/stamps/route.md5
 	@mkdir -p $(dir $@) $(ECO)/logs $(ECO)/reports

@@ -139,10 +139,11 @@ elapsed edits
 # slew and setup of the patch
 # The rewired decisions drive many loads from one new cell. Repair runs on placement estimates,
 # which read hold on the macro inputs some 10 ps worse than the extracted base, so hold is
-# judged on the routed database instead.
+# judged on the routed database instead. Setup is repaired with a margin, because the estimates
+# read the rst_n paths into the drop counter 31.5 ps better than extraction did.
 estimate_parasitics -placement
 repair_design -slew_margin $::env(SLICE_SLEW_MARGIN)
-repair_timing -setup -setup_margin 0 -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
