@@ -172,3 +172,53 @@ The abstract of the revision differs from the base's in one pin,
 pin, was rerouted (the pin itself is unchanged, ``[frozen]`` pins), and in the
 strip's obstructions, which the abstract draws from the slice's wires there:
 58 rectangles on M4 and 18 on M5, against 27 and 5 in the base.
+
+Gated base: slice-eco-4 and slice-eco-5
+---------------------------------------
+
+The functional change was redone by the same script on the gated base
+(slice-gate-3, with the routed top top-gate-1 for the top's wires). Run
+slice-eco-4 took the spares as before and routed with 0 router markers, but
+its final report read setup -23.9 ps at SS on one endpoint::
+
+    Startpoint: rst_n (input port clocked by clk)
+    Endpoint: u_status/sts_drop[25]$_SDFFCE_PN0P_
+        29   19.4  155.0  133.0  911.7 ^ u_status/_188_/Y (AND2x2_ASAP7_75t_R)
+         9   10.9  122.0   74.6  986.3 v u_status/_292_/Y (INVx1_ASAP7_75t_SL)
+         1    3.5  109.7   79.5 1065.8 ^ eco_status_404/Y (AOI211x1_ASAP7_75t_R)
+                                  -23.9   slack (VIOLATED)
+
+The script's setup repair had taken this path to +7.6 ps on placement
+estimates with a margin of 0, so the estimates read it 31.5 ps better than
+extraction. The repair now keeps ``ECO_SETUP_MARGIN`` = 40 ps. In
+slice-eco-5 it resized four cells of that path (``input927``,
+``u_status/_188_``, ``_196_`` and ``_292_``) besides the spare inverter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow's final report, SS and FF)
+     - slice-eco-4
+     - slice-eco-5
+   * - setup WNS SS (ps)
+     - -23.9
+     - +44.9
+   * - hold WNS FF (ps)
+     - not read
+     - +5.9
+   * - accumulate loop slack SS (ps)
+     - 65.2
+     - 104.2
+   * - cells added, removed, resized
+     - 116, 62, 2
+     - 116, 62, 5
+   * - router markers
+     - 0
+     - 0
+
+The loop keeps 104.2 ps against the 50 ps that the ECO database needs, and
+the base loses 89.9 ps of loop slack to the change (194.1 to 104.2 ps),
+against 122.8 ps in release 1.0. The top of the revision needed no change
+(0 cells added, resized or moved), as before. The ``[frozen]`` exceptions of
+``signoff/gsu_slice_eco.toml`` were taken from slice-eco-5's
+``eco_counts.txt``.
