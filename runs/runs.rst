@@ -313,6 +313,76 @@ are estimates. Hold is at FF where marked.
      - 0 markers, deck pass
      - 32,406
      - 5,481
+   * - slice-gate-1
+     - 1bd3df7, with the flow of fedbefd and the top-of-channel buffer
+     - global route (stopped in detailed route); ICGx5_ASAP7_75t_R gates, top-of-channel buffer kept, loop 148.0 ps
+     - +29.6
+     - 0
+     - +14.0 (FF)
+     - 0
+     - not routed
+     - 16,041
+     - 2,243
+   * - slice-gate-2
+     - 3652dcd, with the flow of fedbefd and the top-of-channel buffer
+     - global route (stopped in detailed route); ICGx8DC_ASAP7_75t_SL gates, top-of-channel buffer kept, loop 163.6 ps
+     - +21.8
+     - 0
+     - +14.4 (FF)
+     - 0
+     - not routed
+     - 15,862
+     - 2,231
+   * - slice-gate-3
+     - fedbefd
+     - GDS and views, sign-off passed but for the record; loop 194.1 ps, macros at 184.1 to 202.2 ps, 22.10 mW
+     - +61.6 (extracted)
+     - 0
+     - +10.9 (FF)
+     - 0
+     - 0 markers, deck pass
+     - 15,695
+     - 2,218
+   * - top-gate-1
+     - 355ace4
+     - GDS and views from slice-gate-3's views, sign-off FAIL on clock-pin slew at TT (62.4 ps) and the record; 114.47 mW
+     - +45.5 (extracted, flow), +63.9 (sign-off)
+     - 0
+     - +12.0 (FF, flow), +1.8 (FF, sign-off)
+     - 0
+     - 0 markers, deck pass
+     - 32,726
+     - 5,500
+   * - slice-eco-4
+     - 355ace4
+     - layout ECO of slice-gate-3 to GDS; setup repair on estimates at margin 0
+     - -23.9 (extracted)
+     - -23.9
+     - not read
+     - 0
+     - 0 markers
+     - 15,749
+     - 2,225
+   * - slice-eco-5
+     - d221ec9
+     - layout ECO of slice-gate-3 to GDS; 116 added, 62 removed, 5 resized, loop 104.2 ps
+     - +44.9 (extracted)
+     - 0
+     - +5.9 (FF)
+     - 0
+     - 0 markers
+     - 15,749
+     - 2,225
+   * - top-eco-2
+     - d221ec9
+     - routed top of top-gate-1 with slice-eco-5's views, 0 cells changed
+     - +45.5 (extracted, flow)
+     - 0
+     - +12.0 (FF, flow)
+     - 0
+     - 0 markers
+     - 32,726
+     - 5,500
 
 Cells exclude taps and endcaps (2,172 in the slice, 4,499 in the top) and,
 for the top, the four slices and the SRAMs.

@@ -17,47 +17,75 @@ integration notes in `doc/integration.rst`.
 
 ## Status
 
+Release 1.1, which gates the clock of every SRAM, is in progress on main and
+has no release commit yet. Each of the 38 SRAM wrappers holds its own
+`ICGx8DC_ASAP7_75t_SL` gate, whose enable is a superset of the macro's `ce`
+taken from registers (specification, SRAM clock gating; review rows P1 to P4).
+Both levels of both revisions were rebuilt in the working build folder (runs
+slice-gate-3, top-gate-1, slice-eco-5 and the revision's top, which needed no
+change) and signed off there. No `make signoff` of release 1.1 from an empty
+build folder has been run, so the figures below are the working build's and
+nothing of release 1.1 is signed off.
+
+| Goal of release 1.1 | Working build | Run |
+|---|---|---|
+| power, slice workload run, at most 26.0 mW | 22.10 mW | slice-gate-3, sign-off power |
+| power, top workload run, at most 131.0 mW | 114.47 mW | top-gate-1, sign-off power |
+| accumulate loop slack of the gated base, at least 175 ps at SS | 194.1 ps | slice-gate-3, flow report |
+| loop slack of the ECO database, at least 50 ps | 104.2 ps | slice-eco-5, flow report |
+| cells changed by the ECO, at most 250 and 50 | 183 in the slice, 0 at the top | slice-eco-5 |
+| top hold at FF, at least +5 ps | +1.8 ps, missed | top-gate-1, sign-off slack |
+| top port registers within 40 ps of their mean | 33.6 ps at speed (func and capture, FF); 60.3 ps in shift, whose limit is 500 ps | top-gate-1, sign-off clocks |
+| lockstep of the gated slice of both revisions against the kept reference | pass, 0 mismatches | `make lockstep`, `make lockstep-eco` |
+| enable assertion with a planted enable failing | pass | `make gate-enable-bad` |
+
+Open in release 1.1:
+
+- The top's clock-pin slew at TT is 62.4 ps on 8 registers of the upsampler
+  (limit 60 ps), so `gsu` and `gsu_eco` stand in `signoff/pending`. One leaf
+  of a gated subtree drives eight registers 30 um west of its buffer and one
+  45 um east, and the tree step's leaf move skips a net that also drives a
+  clock load cell.
+- Hold at FF at the top is +1.8 ps at sign-off, on the input path from
+  `patch_data[7]` to `u_pass_ctrl/high_index[7]`, while the flow's routed-wire
+  stage read +12.0 ps. The flow's own reports do not see this port path as
+  sign-off does.
+- The shift mode's port-register spread (60.3 ps) is above the 40 ps that
+  the release asks of the at-speed figure. Release 1.0.1's 49.2 ps was this
+  shift figure as well, with 29.5 ps at speed (`runs/top-margins.rst`).
+- The release run from an empty build folder, its stage digests
+  (`make digests`) and `make handoff` are not run for release 1.1.
+
+The top's grid stage now runs in a fixed environment. Its database had
+followed the content of the process environment, which was the first
+difference between this machine's and another machine's build of release
+1.0.1 (`runs/build-repeat.rst`). `make digests` writes each stage's digest
+with the host's CPU model and core count.
+
+## Releases
+
 Release 1.0.1 is commit b1d91a2. One `RELEASE=1 make signoff` in a clean
 checkout of that commit with an empty build folder built both levels of both
 revisions from RTL to GDS and gave SIGNOFF PASS for all four configurations
-(`signoff/gsu_slice.toml`, `gsu_slice_eco.toml`, `gsu.toml`, `gsu_eco.toml`)
-under the release bars, and every own check of both revisions passed
-(31 steps, 195 minutes, `runs/signoff.rst`). `make handoff` then passed in
-the same checkout (52 files, with the lockstep logs of both revisions).
-`signoff/pending` is empty. The figures below, `runs/signoff.csv` and the
-layout pictures come from that run. Its final layouts are the same, DEF for
-DEF, as release 1.0's at every level and revision (`runs/build-repeat.rst`).
+under the release bars of the limits of that commit, which have no power goal,
+and every own check passed (31 steps, 195 minutes, `runs/signoff.rst`).
+`make handoff` passed in the same checkout. It is built the same way from its
+commit.
 
-The later commits on main change records and the retry of both ECO route
-stages after a pin without an access point (DRT-1231), which no build has
-needed. Every stage that this change sends back to run was run again in the
-working build and gave the release run's DEFs and slice views byte for byte.
+Release 1.0 is commit 58d52a5, signed off under the same limits. It passed
+sign-off in a checkout that had been built by three make invocations, but
+one `make signoff` of it from an empty build folder failed gate-level
+simulation of the top's resets test from one random start (design review
+R1). It is built the same way from its commit, with that risk.
 
-Release 1.0 is commit 58d52a5. It passed sign-off in a checkout that had
-been built by three make invocations, but one `make signoff` of it from an
-empty build folder failed gate-level simulation of the top's resets test
-from one random start (design review R1). The test raised `rst_n` at
-power-up after one `pclk` edge of the APB reset, against the specification's
-power-up rule, and the core took the request level's power-up value as a
-command. No RTL changed for release 1.0.1.
-
-The ECO revision (the replacement of small entries, `eco/`) is a script on
-the base's final databases. At the slice it adds 117 cells, removes 94 and
-resizes 1 by sign-off's count, against 250 allowed; at the top it changes
-nothing, because the routed top meets timing with the ECO slice's views
-(runs slice-eco-3 and top-eco-1, `runs/slice-eco.rst`, `runs/top-eco.rst`).
-Both ECO configurations hold the base's pins, outline, clock tree and
-placement in `[frozen]`, with the change's own cells as listed exceptions,
-and the top holds every wire and via.
-
-RTL freeze is declared at commit f05bcdf. One RTL change followed it, with a
-measurement as its reason: the point queue went from 8 to 16 entries (commit
-db2b724), because the occupancy runs charged every lost cycle to empty beats
-while six of the eight entries were held by beats in flight (issue rate
-0.8169 at 60% occupancy against a bound of 1.0; 0.9593 with 16 entries).
+RTL freeze is declared at commit f05bcdf. Two RTL changes followed it, each
+with a measurement as its reason: the point queue went from 8 to 16 entries
+(commit db2b724, issue rate 0.8169 at 60% occupancy before, 0.9593 after),
+and the SRAM clock gates of release 1.1 (commit 1bd3df7 and later), for the
+power that the fakeram model charges on every clock edge of an idle macro.
 
 The testbenches changed after the freeze, each time for a failing or missing
-test, with no change to the RTL:
+test, with no change to the RTL, and are locked for release 1.1:
 
 | Commit | Change |
 |---|---|
@@ -67,34 +95,34 @@ test, with no change to the RTL:
 | f611a66 | the base slice testbench checks that `cmd_ready` is low in reset, as the ECO testbench did |
 | f7c90e8, be5ae4d | the slice testbench's `workload` test, one slice's share of the top's workload frame, is sign-off's power run at the slice; `latency` and `stale` share one run, so the bench keeps twelve |
 
-`make powerup-starts` and `make powerup-starts-eco` run the top's resets and
-last tests on the RTL from 100 random starts each, and
-`make powerup-starts-bad` shows that the old power-up fails from 6 of them.
-
-The top's routed-wire stage reroutes only the nets that its repair touched
-(commit 55aee96). Neither revision's top needed a repair in any build on this
-machine, so its repair path ran only on forced copies of top-route-9
-(`runs/top-route.rst`, `runs/eco-route-retry.rst`).
-
 Known weaknesses:
 
-- The top's hold slack (+1.7 ps) and port skew (0.8 ps under its limit) are
-  the thinnest margins of both revisions.
-- One `make signoff` of release 1.0 on another machine of this kind gave a
-  top that differed from global route on (setup +5.6 ps and hold +0.9 ps at
-  sign-off, 35 hold buffers in the routed-wire stage). Three builds on this
-  machine agree DEF for DEF, so the cause was not found. The stage databases
-  from global route on differ between builds in the numbering of pin-access
-  patterns, which `pin_access` writes in thread order, and in nothing else
-  that was compared (`runs/build-repeat.rst`).
+- Only two of the SRAM enables' terms have a planted fault (the slice's
+  write-buffer terms and the patch table's second beat). The CLR, head and
+  query terms of the slice, the line buffers' beat term and the patch table's
+  lookup term have none.
+- The gated macros hold their last output in idle cycles in the fakeram
+  model, where it gave X before. The testbenches and the lockstep pass with
+  either, since every use of a macro's output falls in the cycle after its
+  read.
+- The widest enables are the patch table's (open in 96.5% of the top's
+  workload cycles, accessed in 48.3%) and the line buffers' (27 to 30% open,
+  9 to 10% accessed). The patch table's leaves out the point queue's room and
+  the next line word, and the line buffers' leaves out the writer's two-row
+  lead (`runs/gate-duty.txt`).
+- The top's routed-wire stage repairs hold from a floor of 6 ps to 12 ps. It
+  did so in top-gate-1 (49 hold buffers), and still writes its database
+  without checking the hold it reads after the reroute.
 - No real run of either ECO stage has met DRT-1231. On planted copies both
-  stages retry in a new session and end with 0 router markers, while a retry
-  in the same session had kept the failed run's markers
+  stages retry in a new session and end with 0 router markers
   (`runs/eco-route-retry.rst`). A block pin named by DRT-1231 has not been
   planted.
 - The slice ECO's route keeps clear of the top's wires by obstructions taken
   from the base's routed top, so a change of the top's routing needs the
   slice ECO to run again, which make's stamps enforce.
+- Only the top's grid stage runs in a fixed environment. The other stages
+  gave the same databases from the other machine's inputs, but were not
+  tested against the environment.
 
 ## Targets and results
 
