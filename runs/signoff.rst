@@ -174,3 +174,78 @@ The top's macro figure holds the four slices at their own runs' totals and
 the top's six SRAMs. Release 1.0's breakdown, on the slice's protocol run,
 was 43.11 mW at the slice (macro 38.60, clock 2.07, sequential 1.52,
 combinational 0.92, leakage 1.10) and 206.07 mW at the top (macro 198.23).
+
+Release 1.1, working build
+--------------------------
+
+The gated design was signed off in the working build folder, not from an
+empty one: slice-gate-3, slice-eco-5, top-gate-1 and the revision's top,
+each with ``signoff run ... --record``, which wrote ``runs/signoff.csv``.
+The release run is still to come, so none of this is a release figure::
+
+    SIGNOFF PASS gsu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The top's first run, before the slice's record run, read::
+
+    FAIL  clocks       21 of 24 items passed, 889 s
+            fail slew/func/TT: 62.391 ps (at most 60), u_frontend/u_upsampler/beat_depth0[4]$_DFFE_PP_/CLK; 8 of 7912 pins over
+    SIGNOFF FAIL gsu (not signed off): 27 passed; failed: clocks, levels, record; not applicable: frozen, antenna, rebuilt, faults
+
+Its ``levels`` item failed because the slice's report had been cleared by a
+new slice run that was started too early, and ``record`` because every main
+figure moved. The clock-pin slew stands in ``signoff/pending`` for both top
+configurations.
+
+.. list-table:: Power at TT on the workload runs (mW, estimates on the fakeram models)
+   :header-rows: 1
+
+   * - Part
+     - ``gsu_slice``
+     - ``gsu``
+   * - total
+     - 22.10
+     - 114.47
+   * - internal
+     - 3.87
+     - 13.66
+   * - switching
+     - 1.12
+     - 2.67
+   * - leakage
+     - 1.11
+     - 0.94
+   * - clock
+     - 1.92
+     - 4.62
+   * - sequential
+     - 1.46
+     - 1.84
+   * - combinational
+     - 0.78
+     - 1.76
+   * - macro
+     - 17.93
+     - 106.25
+
+The slice's macro figure fell from 38.58 to 17.93 mW: the 16.0 mW that
+sign-off adds for the eight macros by estimate and their leakage stay, and
+their clock-pin energy follows the gated clock. The top's macro figure holds
+the four slices at their own run's total and the top's six SRAMs. Static IR
+drop at the new power is 0.27% in the slice and 1.41% at the top (sign-off
+``ir``).
+
+Sign-off's setup report at SS shows a gated macro clock on the capture side
+of a macro input path::
+
+     2   11.1636    0.0236    0.0614    1.1238 ^ clkbuf_macros_3_foot/Y (BUFx12_ASAP7_75t_SL)
+     1   25.1408    0.0376    0.0338    1.1576 ^ u_bank0_mem3/u_gate/u_cell/GCLK (ICGx8DC_ASAP7_75t_SL)
+                    0.0284    0.0017    1.1593 ^ u_bank0_mem3/u_mem/clk (fakeram_256x64)
+
+The pin's slew is 28.4 ps at SS there, and sign-off's clock-pin slew at TT
+is 33.8 ps at the slice's worst pin. The gates' enable checks are among
+sign-off's setup checks, whose worst item at SS is a port path
+(``cmd_valid`` to ``u_fifo/_1279_/ENA``, +73.9 ps). The worst enable of the
+eight SRAM gates keeps 324.7 ps in the flow's final report. That report
+gives the macros' clock arrival as 184.1 to 202.2 ps at SS, while the path
+above reads 159.3 ps for bank 0 macro 3 as an early capture clock; the two
+were not reconciled.
