@@ -36,28 +36,28 @@ gsu_eco,synth_cells,26959
 gsu_eco,timed_endpoints,49887
 gsu_eco,wire_length_um,253221
 gsu_slice,bench_cycles,66687
-gsu_slice,cell_area_um2,2204.82
+gsu_slice,cell_area_um2,2217.55
 gsu_slice,core_area_um2,14882.4
 gsu_slice,die_area_um2,15195.3
 gsu_slice,excepted_endpoints,0
 gsu_slice,exceptions,6
-gsu_slice,hold_slack_ns,0.010386
+gsu_slice,hold_slack_ns,0.008152
 gsu_slice,period_ns,1
-gsu_slice,power_mw,42.8668
-gsu_slice,setup_slack_ns,0.05308
-gsu_slice,synth_cells,13125
-gsu_slice,timed_endpoints,16974
-gsu_slice,wire_length_um,113307
+gsu_slice,power_mw,22.0987
+gsu_slice,setup_slack_ns,0.073912
+gsu_slice,synth_cells,13416
+gsu_slice,timed_endpoints,16998
+gsu_slice,wire_length_um,115966
 gsu_slice_eco,bench_cycles,66687
-gsu_slice_eco,cell_area_um2,2212.12
+gsu_slice_eco,cell_area_um2,2224.76
 gsu_slice_eco,core_area_um2,14882.4
 gsu_slice_eco,die_area_um2,15195.3
 gsu_slice_eco,excepted_endpoints,0
 gsu_slice_eco,exceptions,6
-gsu_slice_eco,hold_slack_ns,0.010501
+gsu_slice_eco,hold_slack_ns,0.003446
 gsu_slice_eco,period_ns,1
-gsu_slice_eco,power_mw,42.8706
-gsu_slice_eco,setup_slack_ns,0.024135
-gsu_slice_eco,synth_cells,13103
-gsu_slice_eco,timed_endpoints,17019
-gsu_slice_eco,wire_length_um,116849
+gsu_slice_eco,power_mw,22.1021
+gsu_slice_eco,setup_slack_ns,0.044858
+gsu_slice_eco,synth_cells,13347
+gsu_slice_eco,timed_endpoints,17043
+gsu_slice_eco,wire_length_um,120013

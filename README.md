@@ -126,6 +126,8 @@ Known weaknesses:
 
 ## Targets and results
 
+This table is release 1.0.1's, before the SRAM clock gates. The working
+build's figures of release 1.1 are under Status and in `runs/signoff.rst`.
 Figures come from the release 1.0.1 run at commit b1d91a2 (sign-off and
 flow reports), whose layouts equal runs slice-route-7, top-route-9,
 slice-eco-3 and top-eco-1, and the rates from `scripts/rate.sh` in the same
@@ -157,8 +159,9 @@ every run and `runs/signoff.csv` holds the sign-off figures.
 
 The top's own cells are over the plan's 15,000, within the specification's
 ceiling of 30,000 at synthesis. The gather FIFOs and the blend take most of
-them. Port skew at the top leaves 0.8 ps of its limit and hold 1.7 ps, the
-thinnest margins of both revisions. The ECO slice's setup slack fell from
+them. The top's port skew of 49.2 ps in the table is the shift mode's, whose
+limit is 500 ps, and at speed it was 29.5 ps against 50 ps. Hold at 1.7 ps
+was the thinnest margin of both revisions. The ECO slice's setup slack fell from
 53.1 to 24.1 ps, on a path from `rst_n` to the status group's clock-gate
 enable, whose logic the drop counter's new cones widened, and its loop slack
 from 205.5 to 82.7 ps, above the 50 ps that the specification reserves.
