@@ -199,6 +199,8 @@ target that must fail (`make ...-bad`), and each was seen to fail there.
 | floorplan targets: outline, aspect ratio within 1% of 2:1, utilization 53% within 0.2 points, macros, pins, scan | `make check-floorplan`, `make check-floorplan-final` | pass: 52.96% outline utilization, 52.97% on the final database | |
 | front-end rate at 100, 75, 60 and 50% occupancy, its lost cycles by cause | `make rate` | pass: every cycle of each pass charged to a cause, issue rates 0.9977, 0.9941, 0.9593, 0.8740 | |
 | the top testbench on the RTL from random state: resets with seeds 1 and 2 (test mode) and last, 100 starts each | `make powerup-starts`, `make powerup-starts-eco` | pass: 300 of 300 runs; the old power-up fails 6 of 300 | pass: 300 of 300 runs |
+| each SRAM clock gate open whenever its macro's `ce` is high, with two enables planted without one term (working build, release 1.1) | `make gate-enable-bad` | pass: the slice's and the top's workload runs pass on the RTL, and each plant stops at `gate_covers_access` | |
+| duty of the 38 SRAM gates in both workload runs, each idle cycle charged to an enable term (working build, release 1.1) | `make gate-duty` | pass: slice macros open 2.8 to 5.2% of cycles (ce 2.1 to 3.7%); top line buffers 27 to 30% (9 to 10%), patch table 96.5% (48.3%) | |
 | each new flop reaches `clk` through buffers alone, with no clock gate | `make eco-clock-leaves` | | pass: 7 of 7 flops, through 7 buffers |
 | each new flop on one chain of the ECO stitch list, with its SE on `scan_en` and its clock on the leaf of the spare that it took | `make eco-chain-check` | | pass: 7 of 7 |
 | supply wiring and supply pins equal to the base's | `make eco-grid-check` | | pass: 32,452 shapes and 32 pins in the slice, 59,527 shapes and 134 pins in the top |
