@@ -3,20 +3,20 @@ gsu,bench_accumulate_rate,0.9984
 gsu,bench_cycles,67913
 gsu,bench_dividers,6
 gsu,bench_smoothing_rate,1
-gsu,cell_area_um2,5480.61
+gsu,cell_area_um2,5500.22
 gsu,core_area_um2,80908.2
 gsu,die_area_um2,81595.1
 gsu,excepted_endpoints,3817
 gsu,exceptions,24
-gsu,hold_slack_ns,0.00174
+gsu,hold_slack_ns,0.001838
 gsu,max_delays_ns,6
 gsu,period_ns,1
-gsu,power_mw,205.076
-gsu,setup_slack_ns,0.008199
+gsu,power_mw,114.471
+gsu,setup_slack_ns,0.063897
 gsu,smoothing_rate_per_divider_share,1
-gsu,synth_cells,26959
-gsu,timed_endpoints,49875
-gsu,wire_length_um,253221
+gsu,synth_cells,27025
+gsu,timed_endpoints,49893
+gsu,wire_length_um,260463
 gsu_eco,bench_accumulate_rate,0.9984
 gsu_eco,bench_cycles,67913
 gsu_eco,bench_dividers,6
