@@ -184,6 +184,12 @@ each with ``signoff run ... --record``, which wrote ``runs/signoff.csv``.
 The release run is still to come, so none of this is a release figure::
 
     SIGNOFF PASS gsu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS gsu_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN gsu (not signed off): 28 passed; open: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+The run of ``gsu_eco`` had not ended when this was written. The ECO slice's
+first run failed ``frozen`` alone, because three cells that the setup repair
+resized in place were listed as exceptions, which match no change.
 
 The top's first run, before the slice's record run, read::
 

@@ -23,9 +23,12 @@ has no release commit yet. Each of the 38 SRAM wrappers holds its own
 taken from registers (specification, SRAM clock gating; review rows P1 to P4).
 Both levels of both revisions were rebuilt in the working build folder (runs
 slice-gate-3, top-gate-1, slice-eco-5 and the revision's top, which needed no
-change) and signed off there. No `make signoff` of release 1.1 from an empty
-build folder has been run, so the figures below are the working build's and
-nothing of release 1.1 is signed off.
+change) and signed off there, with `--record`: SIGNOFF PASS for `gsu_slice`
+(28 passed) and `gsu_slice_eco` (29 passed), and SIGNOFF OPEN for `gsu`
+(28 passed, the clock-pin slew below open). The run of `gsu_eco` had not
+ended when these records were written. No `make signoff` of release 1.1 from
+an empty build folder has been run, so the figures below are the working
+build's and nothing of release 1.1 is signed off.
 
 | Goal of release 1.1 | Working build | Run |
 |---|---|---|
