@@ -83,8 +83,10 @@ Clocks and resets
 -----------------
 
 ``clk`` and ``pclk`` are asynchronous. Both resets are synchronized inside the
-block on both edges, so the chip may assert and release them at any time,
-for at least 8 cycles of ``clk`` and 4 cycles of ``pclk``. ``test_mode``
+block on both edges. After power-up each reset may be asserted and released
+at any time, for at least 8 cycles of ``clk`` and 4 cycles of ``pclk``. At
+power-up both clocks must run, and ``rst_n`` must not rise before
+``presetn`` has been low at 4 rising edges of ``pclk``. ``test_mode``
 bypasses both synchronizers.
 
 Test

@@ -27,7 +27,8 @@ port, which uses ``pclk``.
      - in
      - 1
      - south
-     - core reset, active low
+     - core reset, active low. At power-up it must not rise before
+       ``presetn`` has been low at 4 rising edges of ``pclk``.
    * - ``pclk``
      - in
      - 1
@@ -153,7 +154,7 @@ return 0.
      - 0
      - 1:0 state (0 LOAD, 1 ACCUMULATE, 2 HOLD, 3 SMOOTH), 2 ``DONE``,
        3 ``REJECTED``, 4 ``PATCH_ERROR``, 5 request pending, 14:6 records
-       loaded in the window
+       loaded in the window, at most 256
    * - 0x014
      - ``POINTS``
      - R
@@ -181,13 +182,22 @@ return 0.
      - ``DIVIDERS``
      - 3:0 dividers in each slice
 
+Bits outside the listed fields are ignored on write and read as 0.
+
 A write to ``CTRL`` with a command other than 0 copies the command,
 ``FRAME``, ``THRESHOLD`` and ``NPATCH`` into the request register and starts a
 request. The core takes them together, so a pass always runs with the
-configuration of the write that started it. Writes to ``FRAME``,
-``THRESHOLD`` and ``NPATCH`` during a pass take effect at the next command.
-``DONE`` and ``REJECTED`` are cleared when the core accepts a command, and
-``PATCH_ERROR`` by CLEAR. Registers other than ``CTRL``, ``FRAME``,
-``THRESHOLD`` and ``NPATCH`` are snapshots of core state, carried across by
-a handshake that repeats continuously, so a read returns a value no older
-than 12 cycles of ``pclk`` plus 6 cycles of ``clk``.
+configuration of the write that started it. The core takes the command
+within 5 cycles of ``clk`` after the ``pclk`` edge that ends the write, and
+the request stays pending for at most 7 cycles of ``pclk`` plus 9 of ``clk``
+after that edge. While ``rst_n`` is low the request waits. Writes to
+``FRAME``, ``THRESHOLD`` and ``NPATCH`` during a pass take effect at the next
+command. ``DONE`` and ``REJECTED`` are cleared when the core accepts a
+command, and ``PATCH_ERROR`` by CLEAR. Registers other than ``CTRL``,
+``FRAME``, ``THRESHOLD`` and ``NPATCH`` are snapshots of core state, carried
+across by a handshake that repeats continuously, so a read returns a value no
+older than 12 cycles of ``pclk`` plus 6 cycles of ``clk``. While ``rst_n`` is low
+the copies are not renewed, so reads return the values from before the reset,
+or undefined values from power-up until the core first leaves reset. The
+bound holds again for reads that start 12 cycles of ``pclk`` plus 9 of
+``clk`` after ``rst_n`` rises.

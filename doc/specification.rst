@@ -75,9 +75,11 @@ HOLD. The front end queues an end marker after the last point of every pass.
 An accumulate pass ends when the distributor takes its marker, so every ACC of
 the pass has been sent to its slice before a later CLEAR can send its CLR. A
 smoothing pass ends when its marker reaches the ``pt_`` port, after its last
-point has left. The end of each pass sets the sticky
-``STATUS.DONE`` bit, within 64 cycles of ``clk`` after the pass's last beat
-at a port, and copies the number of points of the pass into ``POINTS``, so an empty frame is reported by ``DONE`` with ``POINTS`` equal to 0.
+point has left. The end of each pass sets the sticky ``STATUS.DONE`` bit,
+within 64 cycles of ``clk`` after the pass's last beat at a port or after the
+end of a CLR that the pass's points wait for, whichever is later. It also
+copies the number of points of the pass into ``POINTS``, so an empty frame is
+reported by ``DONE`` with ``POINTS`` equal to 0.
 
 Patch records, occupancy and pixels
 -----------------------------------
@@ -86,9 +88,11 @@ Patch records
 ~~~~~~~~~~~~~
 
 A patch record is 128 bits sent as two beats on ``patch_data``, low beat
-first. Both beats carry the patch index. A pair whose indices differ is
-discarded and sets ``STATUS.PATCH_ERROR``. Records may be sent in any order,
-and a later record of the same index replaces the earlier one.
+first. Both beats carry the patch index. Beats pair in the order taken,
+across passes and CLEAR, and only a core reset restarts the pairing. A pair
+whose indices differ is discarded and sets ``STATUS.PATCH_ERROR``. Records may
+be sent in any order, and a later record of the same index replaces the
+earlier one.
 
 .. list-table::
    :header-rows: 1
@@ -323,7 +327,9 @@ command that arrives while the FIFO holds four entries at the start of the
 cycle is lost, even if the head leaves in that cycle, and sets the sticky
 ``OVERFLOW`` flag. A correct distributor never causes this. The reserved
 opcode takes a FIFO entry like any command and leaves the head with no
-effect. ``cmd_ready`` is 0 while ``rst_n`` is low and is 1 from the cycle that follows the first clock edge with ``rst_n`` high, when the FIFO is empty.
+effect. ``cmd_ready`` is 0 from the first clock edge with ``rst_n`` low and
+is 1 from the cycle that follows the first clock edge with ``rst_n`` high,
+when the FIFO is empty.
 
 .. list-table::
    :header-rows: 1
@@ -374,9 +380,9 @@ Responses and status
 Every QRY gives one response, in command order, with no back-pressure.
 ``rsp_data`` is undefined while ``rsp_valid`` is low.
 ``rsp_valid`` is high for one cycle exactly 13 cycles (14 with three dividers)
-after the QRY leaves the head of the command FIFO. A QRY sent to an idle,
-drained slice in cycle ``t`` leaves the head in ``t + 1``, so its response is
-in cycle ``t + 14`` (``t + 15`` with three dividers).
+after the QRY leaves the head of the command FIFO. A command sent to an idle,
+drained slice in cycle ``t`` leaves the head in ``t + 1``, so a QRY's response
+is in cycle ``t + 14`` (``t + 15`` with three dividers).
 
 .. list-table::
    :header-rows: 1
@@ -483,9 +489,11 @@ of the macro of the oldest entry. The buffer therefore never overflows,
 because in every other cycle the oldest entry can write.
 
 The first QRY after an ACC waits until the update register and the write
-buffer are empty. QRY and CLR invalidate the keys of the update register and
-of the write buffer, and CLR discards pending writes, so nothing from an
-earlier pass or frame is forwarded or written over a cleared table.
+buffer are empty. It leaves the head in the ACC's cycle 4 when no other write
+waits, and waits at most four cycles at the head. QRY and CLR invalidate the
+keys of the update register and of the write buffer, and CLR discards pending
+writes, so nothing from an earlier pass or frame is forwarded or written over
+a cleared table.
 
 Query pipeline
 --------------
@@ -563,7 +571,11 @@ Throughput
 ----------
 
 Both passes sustain one point per cycle with six dividers on a fully occupied
-frame. The workload run of the testbench uses such a frame, offers input every
+frame whose consecutive points of a slice fall in one entry or in different
+macros, as smooth surfaces give, and with the CLR of an earlier CLEAR ended
+before the pass starts. Points of one slice in different entries of one macro
+are taken at about one every two cycles, because each reads and writes its
+macro. The workload run of the testbench uses such a frame, offers input every
 cycle and holds ``pt_ready`` high. The rates are measured at the ports, where
 the testbench can see them, and every cycle of the pass counts, so a starved
 distributor shows. In the accumulate pass every pixel beat gives two points,
@@ -764,14 +776,17 @@ register as the slice's ``rst_n``.
      - Minimum length
      - Effect
    * - ``rst_n``
-     - 8 cycles of ``clk``
+     - 8 cycles of ``clk``, and at power-up until ``presetn`` has been low at
+       4 rising edges of ``pclk``
      - Every core and slice register returns to its reset value, the state
        becomes LOAD with a record count of 0, and the ports ``pix_ready``,
        ``occ_ready``, ``patch_ready`` and ``pt_valid`` are 0 from the third
-       cycle after ``rst_n`` falls until the second cycle after it rises. The
-       cell tables and line buffers keep undefined content, so CLEAR is
-       needed. APB registers keep their values. A command waiting in the
-       request handshake is executed once the core leaves reset.
+       cycle after ``rst_n`` falls until the second cycle after it rises.
+       ``patch_ready`` can be 1 from the fourth cycle after ``rst_n`` rises
+       (the second in test mode). The cell tables and line buffers keep
+       undefined content, so CLEAR is needed. ``FRAME``, ``THRESHOLD`` and
+       ``NPATCH`` keep their values. A command waiting in the request
+       handshake is executed once the core leaves reset.
    * - ``presetn``
      - 4 cycles of ``pclk``
      - APB registers return to their reset values and ``apb_pready`` is 0
@@ -1207,8 +1222,9 @@ The evicted count (1 to 3) leaves the accumulate loop through a two-bit
 register of the status group, which takes it at the clock edge that ends the
 point's cycle 1. The drop counter adds it at the next edge, the same edge at
 which it adds a ``CONFLICT`` or ``FULL`` drop of a point, and ``REPLACE``
-rises at that edge too. Only one point is in cycle 1 at a time, so at most 3
-is added at one edge.
+rises at that edge too. ``CONFLICT`` and ``FULL`` rise at the edge that adds
+their drop. Only one point is in cycle 1 at a time, so at most 3 is added at
+one edge.
 
 The evicted-count register and ``REPLACE`` load in every cycle, the first
 with 0 when there is no replacement, so synthesis places no clock gate ahead
