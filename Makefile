@@ -60,6 +60,12 @@ powerup-starts-eco:
 powerup-starts-bad:
 	bash scripts/powerup_starts.sh base --bad
 
+# The resets test on the RTL and on the planted request acknowledge fault, which must fail it where a
+# core reset meets a command that the core cannot yet have taken.
+.PHONY: request-reset-bad
+request-reset-bad:
+	bash scripts/request_reset.sh
+
 # Each planted SRAM clock enable, without one of its terms, must fail its wrapper's gate_covers_access
 # assertion in a bench run that the unpatched RTL passes.
 .PHONY: gate-enable-bad gate-duty

@@ -187,10 +187,14 @@ Bits outside the listed fields are ignored on write and read as 0.
 A write to ``CTRL`` with a command other than 0 copies the command,
 ``FRAME``, ``THRESHOLD`` and ``NPATCH`` into the request register and starts a
 request. The core takes them together, so a pass always runs with the
-configuration of the write that started it. The core takes the command
-within 5 cycles of ``clk`` after the ``pclk`` edge that ends the write, and
-the request stays pending for at most 7 cycles of ``pclk`` plus 9 of ``clk``
-after that edge. While ``rst_n`` is low the request waits. Writes to
+configuration of the write that started it. The core takes the command at
+the fourth rising edge of ``clk`` after the ``pclk`` edge that ends the write,
+or at the fifth when the first flop of the request synchronizer resolves late,
+and the request stays pending for at most 7 cycles of ``pclk`` plus 9 of
+``clk`` after that edge. While ``rst_n`` is low the request waits: a core
+reset that acts in the core's registers at or before the edge that would take
+the command leaves it waiting, and the command runs once the core leaves
+reset. Writes to
 ``FRAME``, ``THRESHOLD`` and ``NPATCH`` during a pass take effect at the next
 command. ``DONE`` and ``REJECTED`` are cleared when the core accepts a
 command, and ``PATCH_ERROR`` by CLEAR. Registers other than ``CTRL``,

@@ -28,6 +28,7 @@ step top-rate make rate
 step top-rate-bad make rate-bad
 step top-powerup-starts make powerup-starts
 step top-powerup-starts-bad make powerup-starts-bad
+step top-request-reset-bad make request-reset-bad
 step gate-enable-bad make gate-enable-bad
 
 # eco revision on the RTL
