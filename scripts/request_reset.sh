@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
 # usage: scripts/request_reset.sh
-# The top testbench's resets test, on the RTL and on a copy with the planted request acknowledge
-# fault (tests/cases/request_ack_without_reset.patch), in normal and test mode. The RTL must pass
-# both runs, and the plant must fail both at the check for a command that meets a core reset
-# before the core can take it.
+# The request and core reset bench (tests/reset/request_reset_tb.sv) on the RTL and on a copy with
+# the planted request acknowledge fault (tests/cases/request_ack_without_reset.patch), at four pclk
+# phases, two of them in test mode. The RTL must pass every run, and the plant must fail every run
+# at the check for a command that meets a core reset before the core can take it.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -12,11 +12,11 @@ jobs=${REQUEST_RESET_JOBS:-4}
 log=$out/request_reset.log
 patch_file=tests/cases/request_ack_without_reset.patch
 check_text="before the core can take the command"
-runs=("+test=resets +seed=1" "+test=resets +seed=2 +test_mode=1")
+runs=("+seed=1" "+seed=2 +test_mode=1" "+seed=3" "+seed=4 +test_mode=1")
 rm -rf "$out"
 mkdir -p "$out"
 
-# the top's design and bench files, with rtl/ taken from the given folder
+# the top's design files, with rtl/ taken from the given folder, and the bench
 file_list() {
   python3 - "$1" <<'PYTHON'
 import json, sys, tomllib
@@ -25,7 +25,7 @@ config = tomllib.load(open("signoff/gsu.toml", "rb"))
 rtl = sys.argv[1]
 models = ["tests/scan/clock_gate.v"] + [m for macro in config.get("macro", []) for m in macro.get("model", [])]
 files = [rtl + f[len("rtl"):] if f.startswith("rtl/") else f for f in design["files"]]
-print(" ".join(models + files + design["bench"]["files"]))
+print(" ".join(models + files + ["tests/reset/request_reset_tb.sv"]))
 PYTHON
 }
 
@@ -40,7 +40,7 @@ build_bench() {
   includes=$(for file in $files; do echo "-I$(dirname "$file")"; done | sort -u | tr '\n' ' ')
   # shellcheck disable=SC2086
   if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-      --x-initial unique --x-assign unique -j "$jobs" --Mdir "$dir/obj" --top-module gsu_tb -o bench \
+      --x-initial unique --x-assign unique -j "$jobs" --Mdir "$dir/obj" --top-module gsu_request_reset_tb -o bench \
       $includes $files > "$dir/build.log" 2>&1; then
     echo "build failed, see $dir/build.log"
   fi
@@ -53,14 +53,14 @@ run_entry() {
   # shellcheck disable=SC2086
   timeout 300 "$dir/obj/bench" $entry +period_ns=1.0 > "$dir/$name.log" 2>&1 || status=$?
   first_error=$(grep -m 1 -E 'error:|%Error|%Fatal|Assertion failed' "$dir/$name.log" || true)
-  if [ "$status" -eq 0 ] && [ -z "$first_error" ] && [ "$(grep -v '^- ' "$dir/$name.log" | tail -n 1)" = "BENCH PASS" ]; then
+  if [ "$status" -eq 0 ] && [ -z "$first_error" ] && [ "$(grep -v '^- ' "$dir/$name.log" | tail -n 1)" = "TEST PASS" ]; then
     echo "PASS"
-  elif [ "$status" -eq 0 ] && [[ $first_error == *"$check_text"* ]] && grep -q '^BENCH FAIL' "$dir/$name.log"; then
+  elif [ "$status" -eq 0 ] && [[ $first_error == *"$check_text"* ]] && grep -q '^TEST FAIL' "$dir/$name.log"; then
     echo "CAUGHT $first_error"
   elif [ "$status" -eq 124 ]; then
     echo "FAIL timed out, see $dir/$name.log"
   else
-    echo "FAIL exit status $status, ${first_error:-no BENCH PASS}, see $dir/$name.log"
+    echo "FAIL exit status $status, ${first_error:-no TEST PASS}, see $dir/$name.log"
   fi
 }
 
@@ -100,7 +100,7 @@ for kind in clean plant; do
 done
 
 if [ "$misses" -eq 0 ]; then
-  echo "REQUEST RESET PLANT CAUGHT: the plant fails both runs at the check and the RTL passes them" | tee -a "$log"
+  echo "REQUEST RESET PLANT CAUGHT: the plant fails every run at the check and the RTL passes them" | tee -a "$log"
 else
   echo "REQUEST RESET FAIL: $misses misses" | tee -a "$log"
   exit 1

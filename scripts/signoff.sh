@@ -71,6 +71,7 @@ step rate make rate
 step rate-bad make rate-bad
 step powerup-starts make powerup-starts
 step powerup-starts-bad make powerup-starts-bad
+step request-reset-bad make request-reset-bad
 step gate-enable-bad make gate-enable-bad
 
 # own checks of the ECO revision, each with its planted input

@@ -123,7 +123,6 @@ module gsu_tb;
     apb_pwdata = '0;
     read_plusargs();
     b = new(test_name, seed, clk_period, pclk_phase);
-    b.test_mode = scan_mode;
     b.run();
   end
 

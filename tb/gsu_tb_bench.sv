@@ -28,7 +28,6 @@ package gsu_tb_bench;
     int seed;
     real clk_period;
     real pclk_phase;
-    bit test_mode;
     longint watchdog_cycles;
     int failures;
 
@@ -90,7 +89,6 @@ package gsu_tb_bench;
     bit stability_check;
     bit apb_wait_allowed;
     realtime last_clear_time;
-    realtime last_access_end;
     longint last_read[int];
 
     function new(string test_name, int seed, real clk_period, real pclk_phase);
@@ -206,10 +204,8 @@ package gsu_tb_bench;
       waits = 0;
       forever begin
         @(pclk_edge);
-        if (apb_pready === 1'b1) begin
-          last_access_end = $realtime;
+        if (apb_pready === 1'b1)
           break;
-        end
         waits++;
         if (waits == 16)
           break;
@@ -486,17 +482,10 @@ package gsu_tb_bench;
     endfunction
 
     // resets
-    // The bench's rst_n falls at a random point of the next clk cycle, or at fall_at if given.
-    task core_reset_pulse(int length, bit abandon = 1, realtime fall_at = -1.0);
+    task core_reset_pulse(int length, bit abandon = 1);
       realtime fall;
-      if (fall_at < 0.0) begin
-        @(clk_edge);
-        #(clk_period * (0.15 + rng.below(700) / 1000.0));
-      end else begin
-        if (fall_at < $realtime)
-          fail($sformatf("bench: core reset due at %0.3f ns, already %0.3f ns", fall_at, $realtime));
-        wait_until(fall_at);
-      end
+      @(clk_edge);
+      #(clk_period * (0.15 + rng.below(700) / 1000.0));
       fall = $realtime;
       rst_n = 0;
       stability_check = 0;
@@ -738,39 +727,15 @@ package gsu_tb_bench;
       pix_allowed = image.pix_beats();
     endtask
 
-    // After a core reset that met a request: the request must have ended, and the command either
-    // runs after the reset, as a pass of one record on an empty frame that this task completes, or
-    // was taken before it and left the state at LOAD.
-    task settle_reset_request(string where, frame image, patch_record record, output bit ran);
-      bit [31:0] status;
-      frame empty;
-      patch_record one[$];
-      wait_ns(300.0);
-      apb_read(ADDR_STATUS, status);
-      if (status[5])
-        fail($sformatf("%s: request still pending after the core reset", where));
-      ran = status[1:0] == STATE_ACCUMULATE;
-      $display("%s: command %s", where, ran ? "ran after the reset" : "taken before it");
-      if (ran) begin
-        empty = new(image.width, image.height);
-        adopt_pass(empty, 1, 1);
-        one.push_back(record);
-        load_patches(one, 0);
-        finish_pass(empty, STATE_HOLD);
-      end else if (status[2:0] !== 3'b000) begin
-        fail($sformatf("%s: STATUS %h", where, status));
-      end
-    endtask
-
     task run_resets();
       patch_record patches[$];
       patch_record spare[$];
       frame image;
       frame probe;
       frame tiny;
+      frame empty;
       bit [31:0] status;
       string outcome;
-      bit ran;
       watchdog_cycles = 300000;
       set_traffic(20, 20, 20, 30);
 
@@ -929,49 +894,20 @@ package gsu_tb_bench;
             core_reset_pulse(8);
           end
         join
-        settle_reset_request($sformatf("core reset %0.1f ns into the request", 10.0 + 2.5 * offset), probe, spare[0], ran);
-      end
-
-      // Core reset pin falling at each clk edge from c(-1) to c7, where c1 is the first clk edge
-      // after the pclk edge that ends a CTRL write. The reset acts in the core's registers at the
-      // third clk edge after the pin falls (the first in test mode), and the core takes a command
-      // at the fourth or fifth clk edge after the write ends. A reset acting at or before c4
-      // therefore meets a command still waiting in the handshake, which must run after the
-      // reset. A reset acting after c5 meets a command already taken, which must not run again.
-      // In between either outcome is allowed.
-      for (int pin_edge = -1; pin_edge <= 7; pin_edge++) begin
-        realtime write_end;
-        realtime first_edge;
-        int reset_edge;
-        apb_write(ADDR_FRAME, frame_word(probe));
-        apb_write(ADDR_NPATCH, 1);
-        fork
-          apb_write(ADDR_CTRL, CMD_ACCUMULATE);
-          begin
-            // the setup edge of the CTRL write, which apb_access waits for too
-            @(pclk_edge);
-            write_end = $realtime + 20.0;
-            // The first wait can end at once under Verilator, in the time step of the pclk edge, so
-            // the edge times are taken from the second
-            @(clk_edge);
-            @(clk_edge);
-            first_edge = $realtime;
-            while (first_edge <= write_end)
-              first_edge += clk_period;
-            if (first_edge - write_end > clk_period)
-              fail($sformatf("bench: clk edge after the CTRL write placed at %0.3f ns, write ends at %0.3f ns", first_edge, write_end));
-            // the bench's rst_n reaches the pin at the next clk edge
-            core_reset_pulse(8, 1, first_edge + (pin_edge - 1.5) * clk_period);
-          end
-        join
-        if (last_access_end != write_end)
-          fail($sformatf("bench: CTRL write ended at %0.3f ns, expected %0.3f ns", last_access_end, write_end));
-        reset_edge = pin_edge + (test_mode ? 1 : 3);
-        settle_reset_request($sformatf("core reset pin at c%0d, acting at c%0d", pin_edge, reset_edge), probe, spare[0], ran);
-        if (reset_edge <= 4 && !ran)
-          fail($sformatf("core reset acting at c%0d, before the core can take the command: the command did not run after the reset", reset_edge));
-        if (reset_edge >= 6 && ran)
-          fail($sformatf("core reset acting at c%0d, after the core took the command: it ran again after the reset", reset_edge));
+        wait_ns(300.0);
+        apb_read(ADDR_STATUS, status);
+        if (status[5])
+          fail("request still pending after the core reset");
+        outcome = (status[1:0] == STATE_ACCUMULATE) ? "ran after the reset" : "taken before it";
+        $display("core reset %0.1f ns into the request: command %s", 10.0 + 2.5 * offset, outcome);
+        if (status[1:0] == STATE_ACCUMULATE) begin
+          empty = new(probe.width, probe.height);
+          adopt_pass(empty, 1, 1);
+          load_patches(spare[0:0], 0);
+          finish_pass(empty, STATE_HOLD);
+        end else if (status[2:0] !== 3'b000) begin
+          fail($sformatf("core reset %0.1f ns into a request: STATUS %h", 10.0 + 2.5 * offset, status));
+        end
       end
 
       // APB reset inside a long core reset, at several phases of the snapshot handshake
