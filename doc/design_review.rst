@@ -162,10 +162,10 @@ Findings
        fixed in the specification.
      - ``gsu_tb`` resets (each reset alone and both together at the minimum
        length, in mid-traffic and in each cycle of a request, with an access
-       in the first cycle after each, and the core reset at each ``clk`` edge
-       around the end of a ``CTRL`` write, where a command the core cannot yet
-       have taken must run after the reset). ``gsu_slice_tb`` reset. Sign-off
-       crossings. ``make request-reset-bad``.
+       in the first cycle after each). ``gsu_slice_tb`` reset. Sign-off
+       crossings. ``make request-reset-bad`` (the core reset at each ``clk``
+       edge around the end of a ``CTRL`` write, where a command that the core
+       cannot yet have taken must run after the reset).
    * - 14
      - medium
      - A frame that ends in empty blocks leaves no point to carry ``last``,

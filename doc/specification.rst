@@ -787,10 +787,10 @@ register as the slice's ``rst_n``.
        undefined content, so CLEAR is needed. ``FRAME``, ``THRESHOLD`` and
        ``NPATCH`` keep their values. The core's registers take their reset
        values at the third ``clk`` edge after ``rst_n`` falls (the first in
-       test mode), and the slices' registers one edge later. A command waiting in the request handshake, which the
-       core has not taken by that edge, is executed once the core leaves
-       reset. A command taken before it is ended by the reset and does not
-       run again.
+       test mode), and the slices' registers one edge later. A command waiting
+       in the request handshake, which the core has not taken by that edge, is
+       executed once the core leaves reset. A command taken before it is ended
+       by the reset and does not run again.
    * - ``presetn``
      - 4 cycles of ``pclk``
      - APB registers return to their reset values and ``apb_pready`` is 0

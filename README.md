@@ -40,8 +40,7 @@ build's and nothing of release 1.1 is signed off.
 | top hold at FF, at least +5 ps | +1.8 ps, missed | top-gate-1, sign-off slack |
 | top port registers within 40 ps of their mean | 33.6 ps at speed (func and capture, FF); 60.3 ps in shift, whose limit is 500 ps | top-gate-1, sign-off clocks |
 | lockstep of the gated slice of both revisions against the kept reference | pass, 0 mismatches | `make lockstep`, `make lockstep-eco` |
-| enable assertion with a planted enable failing | pass | `make request-reset-bad` | the top testbench's resets test on the RTL and on a copy whose request acknowledge rises while a core reset acts, which must fail the check for a command that meets the reset before the core can take it |
-| `make gate-enable-bad` |
+| enable assertion with a planted enable failing | pass | `make gate-enable-bad` |
 
 Open in release 1.1:
 
@@ -97,7 +96,6 @@ test, with no change to the RTL, and are locked for release 1.1:
 | 5b00dfb | the top's resets test, which kept its own power-up, raises `rst_n` at the first `clk` edge after `presetn` has been low at 4 rising `pclk` edges, the rule's boundary (R1) |
 | 3d02223 | the top testbench holds assertions off until a core reset has acted, since from a random start the core runs on random state for two cycles (R1) |
 | f611a66 | the base slice testbench checks that `cmd_ready` is low in reset, as the ECO testbench did |
-| 04ad99f | the top's resets test drives the core reset pin to fall at each `clk` edge around the end of a `CTRL` write and requires a command that the core cannot yet have taken to run after the reset, and one already taken not to run again; its old sweep took a lost command for one taken before the reset |
 | f7c90e8, be5ae4d | the slice testbench's `workload` test, one slice's share of the top's workload frame, is sign-off's power run at the slice; `latency` and `stale` share one run, so the bench keeps twelve |
 
 Known weaknesses:
@@ -203,7 +201,7 @@ target that must fail (`make ...-bad`), and each was seen to fail there.
 | SLVT share, sum of drops, free M6 tracks of the abstract; for the ECO also the sum of cells added, removed and resized | `make check-targets`, `make check-targets-eco` | pass: 25.4% and 20.3%, 2.17% summed, 463 tracks | pass: 25.5% and 20.3%, 2.17% summed, 463 tracks; 212 cells changed in the slice against 250, 0 at the top against 50 |
 | floorplan targets: outline, aspect ratio within 1% of 2:1, utilization 53% within 0.2 points, macros, pins, scan | `make check-floorplan`, `make check-floorplan-final` | pass: 52.96% outline utilization, 52.97% on the final database | |
 | front-end rate at 100, 75, 60 and 50% occupancy, its lost cycles by cause | `make rate` | pass: every cycle of each pass charged to a cause, issue rates 0.9977, 0.9941, 0.9593, 0.8740 | |
-| a core reset at each `clk` edge around the end of a `CTRL` write, in normal and test mode, with the core's request acknowledge planted to rise while the reset acts (working build, release 1.1) | `make request-reset-bad` | pass: the resets test passes on the RTL, and the plant fails both runs where the reset acts at the fourth `clk` edge after the write, before the core can take the command | |
+| a core reset at each `clk` edge around the end of a `CTRL` write, at four `pclk` phases, two in test mode, with the core's request acknowledge planted to rise while the reset acts (working build, release 1.1) | `make request-reset-bad` | pass: the request bench (`tests/reset/request_reset_tb.sv`) passes its four runs on the RTL, and the plant fails all four where the reset acts at the fourth `clk` edge after the write, before the core can take the command | |
 | the top testbench on the RTL from random state: resets with seeds 1 and 2 (test mode) and last, 100 starts each | `make powerup-starts`, `make powerup-starts-eco` | pass: 300 of 300 runs; the old power-up fails 6 of 300 | pass: 300 of 300 runs |
 | each SRAM clock gate open whenever its macro's `ce` is high, with two enables planted without one term (working build, release 1.1) | `make gate-enable-bad` | pass: the slice's and the top's workload runs pass on the RTL, and each plant stops at `gate_covers_access` | |
 | duty of the 38 SRAM gates in both workload runs, each idle cycle charged to an enable term (working build, release 1.1) | `make gate-duty` | pass: slice macros open 2.8 to 5.2% of cycles (ce 2.1 to 3.7%); top line buffers 27 to 30% (9 to 10%), patch table 96.5% (48.3%) | |
@@ -237,6 +235,7 @@ command, which is the project's sign-off. `make model` also needs Debian's
 | `make handoff` | `build/handoff/{base,eco}/{gsu_slice,gsu}/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner and the SDC of each mode (the top's modes source `gsu_common.sdc`), with `lockstep.log` of each revision and an md5 `MANIFEST`; it fails and lists whatever is missing |
 | `make rate`, `make rate-bad` | the occupancy runs of the top testbench with the rate probe, and the summary's planted fault |
 | `make powerup-starts`, `make powerup-starts-eco`, `make powerup-starts-bad` | the top testbench from random starts on each revision's RTL, and the resets test's old power-up, which must fail |
+| `make request-reset-bad` | the request bench, a core reset at each `clk` edge around the end of a `CTRL` write, on the RTL and on a copy whose request acknowledge rises while the reset acts, which must fail |
 | `make gate-enable-bad` | the slice's and the patch table's SRAM clock enables each without one term, which must fail `gate_covers_access` in the workload run of their level, and the unpatched RTL, which must pass both runs |
 | `make gate-duty`, `make gate-duty-bad` | the open, ce and idle cycles of all 38 SRAM clock gates in the workload runs of both levels, with each idle cycle charged to an enable term, in `runs/gate-duty.txt`, and the summary's planted fault |
 | `make eco-sources` | the ECO revision's sources, the base with `eco/` applied, in `build/eco` |
